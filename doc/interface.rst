@@ -1,0 +1,287 @@
+Interface
+=========
+
+Nebo-VWR relays 64-bit slots between 16 link ports under a compiled schedule.
+This chapter gives everything that can be seen at the pins and through the
+APB registers. Every rule that the testbench checks is stated here once.
+
+Ports
+-----
+
+======================= ====== ===== =========== ====================================
+Port                    Width  Dir   Clock       Function
+======================= ====== ===== =========== ====================================
+``clk_line``            1      in                line clock, 1.5 GHz
+``clk_trc``             1      in                trace clock, 1.0 GHz, asynchronous
+``pclk``                1      in                APB clock, 100 MHz, asynchronous
+``line_rst_n``          1      in    async       line group reset, active low
+``trc_rst_n``           1      in    async       trace reset, active low
+``presetn``             1      in    async       APB reset, active low
+``rx_data``             512    in    clk_line    receive words, port p on bits 32p+31:32p
+``rx_mark``             16     in    clk_line    receive frame mark, port p on bit p
+``tx_data``             512    out   clk_line    transmit words
+``tx_mark``             16     out   clk_line    transmit frame mark
+``trc_in``              384    in    clk_trc     trace bus in
+``trc_out``             384    out   clk_trc     trace bus out, two clk_trc cycles later
+``paddr``               16     in    pclk        APB byte address
+``psel``                1      in    pclk
+``penable``             1      in    pclk
+``pwrite``              1      in    pclk
+``pwdata``              32     in    pclk
+``prdata``              32     out   pclk
+``pready``              1      out   pclk
+``pslverr``             1      out   pclk
+``test_mode``           1      in    static      0 in functional mode, 1 for scan
+``scan_en``             1      in    static      scan shift enable
+``scan_in``             32     in    clk_line    scan chain inputs
+``scan_out``            32     out   clk_line    scan chain outputs, low in the RTL
+======================= ====== ===== =========== ====================================
+
+Link words
+----------
+
+A link carries one 32-bit word and one frame mark per clk_line cycle.
+A word with the mark low outside a frame is idle. Transmitters send idle words
+as all zeros.
+
+A frame is a header word with the mark set, then 2n payload words with the mark
+low (n slots, the high word of each slot first), then one CRC word with the
+mark low.
+
+============ ==================================================================
+Header bits  Field
+============ ==================================================================
+31:24        code, always ``0xA5``
+23:16        index of the first slot
+15:8         slot count n, 1 to 255
+7:0          CRC-8 of bits 31:8, polynomial x^8 + x^2 + x + 1, initial value 0,
+             most significant bit first
+============ ==================================================================
+
+Slot k of a frame (k from 0) carries slot index (first + k) mod 256.
+
+The CRC word holds the CRC-16 in bits 15:0 and zeros in bits 31:16. The CRC-16
+uses the CCITT polynomial (x^16 + x^12 + x^5 + 1), initial value ``0xFFFF``, no
+final inversion, and runs over the header and every payload word, most
+significant bit first. A receiver compares all 32 bits of the CRC word.
+
+Receiver
+--------
+
+An enabled receiver is out of frame until it sees a word with the mark set.
+It then checks the header. A header whose code or CRC-8 is wrong, or whose
+count is 0, drops the frame before any slot is written, counts a header error,
+and leaves the receiver out of frame, so words up to the next mark are ignored.
+
+In a frame, each pair of payload words forms one slot, which is written into the
+port's slot buffer at its index. Slots are forwarded as they arrive, so a frame
+with a bad CRC-16 has already been written when its CRC word arrives. The
+receiver then counts a CRC error.
+
+A word with the mark set in place of a payload or CRC word ends the frame,
+counts a frame error, and is taken as the header of a new frame. A slot whose
+second word has not arrived is not written.
+
+Slot buffers
+------------
+
+Each input port has 256 slots of 64 bits, one per slot index, in two banks
+(bank 0 holds even indices, bank 1 odd). A slot keeps its value until the next
+slot of the same index arrives on that port. The buffers are not cleared by any
+reset, and a slot that was never written reads as an unknown value.
+
+A write and a read of the same slot in the same clk_half cycle return the old
+value.
+
+A buffer stays readable while its receiver is disabled and keeps its last
+values, because the buffers and their read path run on the ungated clk_half.
+
+Schedule
+--------
+
+Every output port has a schedule of 256 entries. The block runs a design cycle
+of L clk_half cycles (the register ``CYCLE_LEN``). In position c of the design
+cycle (0 to L - 1) every enabled output port uses its entry c. Entries L and
+above are never used.
+
+=========== =================================================================
+Entry bits  Field
+=========== =================================================================
+31          valid
+30:27       source port
+26:19       slot address (slot index in the source port's buffer)
+18:11       write index (index that the slot carries in the outgoing frame)
+10          frame start
+9           frame end
+8:1         slot count n of the outgoing frame, read only in a frame-start entry
+0           parity: the 32 bits of an entry have even parity
+=========== =================================================================
+
+An entry with valid clear is free. A valid entry with good parity inside a
+frame sends the addressed slot. An entry with bad parity is counted as a parity
+error. Inside a frame it sends a zero slot, so that the frame keeps its length.
+Outside a frame it is taken as free, so a frame whose frame-start entry has bad
+parity is not sent at all, and its other entries are ignored.
+
+Outside a frame, a valid entry with frame start set opens a frame if the entry
+before it was free or had bad parity. Otherwise it is counted as a schedule
+error and ignored. Other valid entries outside a frame are ignored without a
+count.
+
+A frame occupies the frame-start entry and the n - 1 entries after it. Its
+header carries the frame-start entry's write index and count. The frame ends
+after n entries whatever the frame-end bits say. A frame-end bit on any entry
+but the last of a frame, or a missing frame-end bit on the last, counts a
+schedule error. Each entry's write index is not checked against the header;
+the receiving end numbers slots from the header's first index.
+
+Each entry's two words reach the transmit pins in two consecutive clk_line
+cycles. The header is sent in the clk_line cycle before the first slot's high
+word, and the CRC word in the cycle after the last slot's low word. These two
+cycles belong to the entries before and after the frame, which must therefore
+be free: a frame of n slots needs n + 1 entries.
+
+Bank reads
+----------
+
+Each bank serves one slot address per clk_half cycle. Output ports that read
+the same slot of one bank in the same cycle share that read. Where output ports
+ask one bank for different slots in the same cycle, the lowest-numbered output
+port wins. Every losing port sends the winner's slot, and its conflict counter
+counts one. Entries of a disabled output port, free entries and entries with
+bad parity make no request.
+
+Transmitter
+-----------
+
+An enabled transmitter sends the frames that its schedule describes, delayed by
+its transmit fill (``TX_FILL`` clk_half cycles). Between frames it sends idle
+words. A disabled transmitter sends idle words.
+
+Fills
+-----
+
+Each port has a receive fill and a transmit fill of 0 to DEPTH - 2 clk_half
+cycles. The receive fill delays the port's slot writes, the transmit fill its
+outgoing words. DEPTH is the alignment FIFO depth of the implementation (6).
+Latency is stated at fill 0.
+
+Relay latency
+-------------
+
+Relay latency counts clk_line cycles from the cycle in which a slot's last word
+is at the receive pins to the cycle in which its first word is at the transmit
+pins, at fill 0, with the slot read by the first entry that can see it. It is at
+most 18 clk_line cycles.
+
+Enables
+-------
+
+Each port has a receive enable and a transmit enable (``PORT_CTRL``). An enable
+takes effect at a frame boundary.
+
+- A receiver that is enabled in the middle of an incoming frame starts at the
+  next word with the mark set.
+- A receiver that is disabled in a frame finishes that frame, CRC check
+  included, and then stops.
+- A transmitter that is enabled starts at the next usable frame-start entry.
+- A transmitter that is disabled in a frame finishes that frame with its CRC
+  word, then sends idle words.
+
+A stopped port is held in synchronous reset, so it is out of frame and its
+FIFOs are empty. Its line and half clock gates then close. ``PORT_STATUS``
+shows whether each side runs.
+
+APB
+---
+
+The APB slave follows APB3 with 32-bit data. ``paddr[1:0]`` is ignored.
+Every access that reaches the line group takes several pclk cycles, with
+``pready`` low until the line group has answered. An access to an address
+that is not listed ends with ``pslverr`` and reads zero.
+
+While the line group is in reset, every access except to ``ID`` ends with
+``pslverr``, changes nothing, and reads zero.
+
+Block registers:
+
+======== ============ ====== ===================================================
+Address  Name         Access Function
+======== ============ ====== ===================================================
+0x0000   ID           R      ``0x4E565752``
+0x0004   CYCLE_LEN    RW     bits 8:0 hold L (even, 2 to 256), reset value 256
+0x0008   STATUS       R      bit 0: line group out of reset; bit 1: every
+                             receiver and transmitter stopped
+======== ============ ====== ===================================================
+
+A write to ``CYCLE_LEN`` ends with ``pslverr`` and changes nothing if any
+transmit enable is set, any transmitter still runs, or the value is odd, below
+2 or above 256.
+
+Port registers, port p at 0x0100 + 0x40 p:
+
+======== ================= ====== =============================================
+Offset   Name              Access Function
+======== ================= ====== =============================================
+0x00     PORT_CTRL         RW     bit 0 RX_EN, bit 1 TX_EN, bits 6:4 RX_FILL,
+                                  bits 10:8 TX_FILL; reset value 0
+0x04     PORT_STATUS       R      bit 0 receiver runs, bit 1 transmitter runs,
+                                  bit 2 receiver in frame
+0x08     RX_SLOTS          RC     slots written into the buffer, 32 bits,
+                                  wrapping
+0x0C     TX_SLOTS          RC     slots sent, zero slots included, 32 bits,
+                                  wrapping
+0x10     HEADER_ERRORS     RC     16 bits, saturating
+0x14     CRC_ERRORS        RC     16 bits, saturating
+0x18     FRAME_ERRORS      RC     16 bits, saturating
+0x1C     PARITY_ERRORS     RC     16 bits, saturating
+0x20     CONFLICTS         RC     16 bits, saturating
+0x24     SCHEDULE_ERRORS   RC     16 bits, saturating
+0x28     TX_FRAMES         RC     frames sent, 32 bits, wrapping
+======== ================= ====== =============================================
+
+RC counters are read as one value taken at one instant in the line group.
+A write of any value clears the counter. When an event and a clearing write
+meet in one cycle, the counter reads zero afterwards.
+
+A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
+stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
+that gives a fill above DEPTH - 2, ends with ``pslverr`` and changes nothing.
+Enable bits alone can always be written.
+
+Schedule window, entry e (0 to 255) of port p at 0x4000 + 0x400 p + 4 e. An
+entry can be read or written only while the port's transmit enable is clear and
+its transmitter is stopped. Any other access ends with ``pslverr`` and changes
+nothing. The line group decides each access from its own state, so a write that
+follows an enable is refused even when the transmitter has not yet started.
+
+Resets
+------
+
+============== ================ ===============================================
+Reset          Minimum length   Effect
+============== ================ ===============================================
+``line_rst_n`` 4 clk_line       The line, half and quarter logic is reset. Every
+                                enable and fill is cleared, L returns to 256,
+                                counters clear. Transmitters send idle words
+                                and receivers ignore their pins. The slot
+                                buffers and schedules keep their contents.
+                                After release the line group stays in reset
+                                for the reset sequence (at most 48 clk_line
+                                cycles) before it accepts frames or APB
+                                accesses.
+``trc_rst_n``  3 clk_trc        Both trace stages clear, and ``trc_out`` is
+                                low from the first clk_trc edge after the
+                                assertion until data passes again.
+``presetn``    2 pclk           The APB slave returns to idle, and an access in
+                                flight ends. Every enable is cleared, so every
+                                port stops at its next frame boundary. L, the
+                                fills and the counters keep their values,
+                                because they belong to the line group and may
+                                only change while the ports affected are
+                                stopped.
+============== ================ ===============================================
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock. Resets act independently. With all three asserted together, the block
+comes up with every port stopped, L at 256 and the counters at zero.
