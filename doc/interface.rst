@@ -102,7 +102,8 @@ Schedule
 Every output port has a schedule of 256 entries. The block runs a design cycle
 of L clk_half cycles (the register ``CYCLE_LEN``). In position c of the design
 cycle (0 to L - 1) every enabled output port uses its entry c. Entries L and
-above are never used.
+above are never used. Positions repeat every L clk_half cycles, so entry L - 1
+comes before entry 0, and a frame may run across the end of the design cycle.
 
 =========== =================================================================
 Entry bits  Field
@@ -118,21 +119,27 @@ Entry bits  Field
 =========== =================================================================
 
 An entry with valid clear is free. A valid entry with good parity inside a
-frame sends the addressed slot. An entry with bad parity is counted as a parity
-error. Inside a frame it sends a zero slot, so that the frame keeps its length.
-Outside a frame it is taken as free, so a frame whose frame-start entry has bad
-parity is not sent at all, and its other entries are ignored.
+frame sends the addressed slot. Parity is checked on every entry that a
+running transmitter uses, free ones included, and an entry with bad parity is
+counted as a parity error. Inside a frame it sends a zero slot, so that the
+frame keeps its length. Outside a frame it is taken as free, so a frame whose
+frame-start entry has bad parity is not sent at all, and its other entries are
+ignored. A free entry inside a frame also sends a zero slot, and counts a
+schedule error.
 
-Outside a frame, a valid entry with frame start set opens a frame if the entry
-before it was free or had bad parity. Otherwise it is counted as a schedule
-error and ignored. Other valid entries outside a frame are ignored without a
-count.
+Outside a frame, a valid entry with frame start set opens a frame if the
+transmitter used the entry before it outside a frame and that entry was free
+or had bad parity, and if its count is not 0. Otherwise it is counted as a
+schedule error and ignored. The first entry that a transmitter uses after it
+starts never opens a frame and counts no error, because the entry before it was
+not used. Other valid entries outside a frame are
+ignored without a count, and a frame-start bit inside a frame is ignored.
 
 A frame occupies the frame-start entry and the n - 1 entries after it. Its
 header carries the frame-start entry's write index and count. The frame ends
 after n entries whatever the frame-end bits say. A frame-end bit on any entry
 but the last of a frame, or a missing frame-end bit on the last, counts a
-schedule error. Each entry's write index is not checked against the header;
+schedule error. An entry with bad parity is not checked for it. Each entry's write index is not checked against the header;
 the receiving end numbers slots from the header's first index.
 
 Each entry's two words reach the transmit pins in two consecutive clk_line
@@ -148,8 +155,9 @@ Each bank serves one slot address per clk_half cycle. Output ports that read
 the same slot of one bank in the same cycle share that read. Where output ports
 ask one bank for different slots in the same cycle, the lowest-numbered output
 port wins. Every losing port sends the winner's slot, and its conflict counter
-counts one. Entries of a disabled output port, free entries and entries with
-bad parity make no request.
+counts one. Only an entry that sends its addressed slot makes a request, so
+entries of a stopped output port, free entries, entries with bad parity and
+valid entries ignored outside a frame make none.
 
 Transmitter
 -----------
@@ -163,7 +171,7 @@ Fills
 
 Each port has a receive fill and a transmit fill of 0 to DEPTH - 2 clk_half
 cycles. The receive fill delays the port's slot writes, the transmit fill its
-outgoing words. DEPTH is the alignment FIFO depth of the implementation (6).
+outgoing words. DEPTH is the alignment FIFO depth of the implementation (2), so both fills are 0 in this implementation.
 Latency is stated at fill 0.
 
 Relay latency
@@ -174,6 +182,31 @@ is at the receive pins to the cycle in which its first word is at the transmit
 pins, at fill 0, with the slot read by the first entry that can see it. It is at
 most 18 clk_line cycles.
 
+Timing of the slot path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The line group leaves reset on a rising clk_quarter edge, the release edge.
+Counting the clk_line cycle that starts at the release edge as cycle 0, the
+entry of position c in the first design cycle sends its first word at the
+transmit pins in cycle 18 + 2c and its second word in cycle 19 + 2c, at
+``TX_FILL`` 0. Each design cycle is 2L clk_line cycles long, so the first word
+of every entry is at the pins in a cycle that starts on a rising clk_half edge.
+A transmit fill of f adds 2f cycles.
+
+A new L takes effect when the position next returns to 0 under the old L, so
+the first design cycle of the new L starts 2L cycles (old L) after the last
+start of position 0. A testbench can also find the phase from any frame sent,
+whose header is at the pins in the cycle before the first word of its
+frame-start entry.
+
+A slot whose last word is at the receive pins in clk_line cycle t is read by an
+entry whose first word is at the transmit pins in cycle t + 15 or later. An
+entry whose first word is at the pins in cycle t + 14 or earlier reads the
+value that the slot had before. Each clk_half cycle of the source port's
+receive fill and of the output port's transmit fill adds two cycles to both
+numbers. The relay latency is therefore 15 or 16 clk_line cycles, depending on
+the phase of the slot's last word against clk_half.
+
 Enables
 -------
 
@@ -183,22 +216,30 @@ takes effect at a frame boundary.
 - A receiver that is enabled in the middle of an incoming frame starts at the
   next word with the mark set.
 - A receiver that is disabled in a frame finishes that frame, CRC check
-  included, and then stops.
+  included, and then stops. It opens no new frame, so a mark that ends its
+  frame with a frame error is not taken as a header.
 - A transmitter that is enabled starts at the next usable frame-start entry.
 - A transmitter that is disabled in a frame finishes that frame with its CRC
-  word, then sends idle words.
+  word, then sends idle words. A frame-start entry that it reads after the
+  enable is cleared opens no frame and counts no schedule error.
 
 A stopped port is held in synchronous reset, so it is out of frame and its
 FIFOs are empty. Its line and half clock gates then close. ``PORT_STATUS``
-shows whether each side runs.
+shows whether each side runs. A receiver reports stopped once the last slot of
+its last frame is written, and a transmitter once the last word of its last
+frame has left the pins.
 
 APB
 ---
 
 The APB slave follows APB3 with 32-bit data. ``paddr[1:0]`` is ignored.
-Every access that reaches the line group takes several pclk cycles, with
-``pready`` low until the line group has answered. An access to an address
-that is not listed ends with ``pslverr`` and reads zero.
+The slave answers an access to ``ID`` itself, with no wait states. Every other
+access goes to the line group through a handshake, with ``pready`` low until
+the line group has answered, and takes at most 9 wait states with pclk at
+100 MHz and clk_line at 1.5 GHz. An access to an address that is not listed
+ends with ``pslverr`` and reads zero. A write to a read-only register (``ID``,
+``STATUS``, ``PORT_STATUS``) ends with ``pslverr`` and changes nothing. Bits
+that a register does not list are ignored on writes and read as zero.
 
 While the line group is in reset, every access except to ``ID`` ends with
 ``pslverr``, changes nothing, and reads zero.
@@ -237,7 +278,8 @@ Offset   Name              Access Function
 0x1C     PARITY_ERRORS     RC     16 bits, saturating
 0x20     CONFLICTS         RC     16 bits, saturating
 0x24     SCHEDULE_ERRORS   RC     16 bits, saturating
-0x28     TX_FRAMES         RC     frames sent, 32 bits, wrapping
+0x28     TX_FRAMES         RC     frames sent, counted at the header, 32 bits,
+                                  wrapping
 ======== ================= ====== =============================================
 
 RC counters are read as one value taken at one instant in the line group.
@@ -247,7 +289,10 @@ meet in one cycle, the counter reads zero afterwards.
 A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
 stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
 that gives a fill above DEPTH - 2, ends with ``pslverr`` and changes nothing.
-Enable bits alone can always be written.
+Enable bits alone can always be written. A side stays enabled when its enable
+bit is set both before and after the write, so one write may set the enable of
+a stopped side together with its new fill, and the side then starts with that
+fill.
 
 Schedule window, entry e (0 to 255) of port p at 0x4000 + 0x400 p + 4 e. An
 entry can be read or written only while the port's transmit enable is clear and
@@ -267,9 +312,8 @@ Reset          Minimum length   Effect
                                 and receivers ignore their pins. The slot
                                 buffers and schedules keep their contents.
                                 After release the line group stays in reset
-                                for the reset sequence (at most 48 clk_line
-                                cycles) before it accepts frames or APB
-                                accesses.
+                                for the reset sequence of 41 clk_line cycles
+                                before it accepts frames or APB accesses.
 ``trc_rst_n``  3 clk_trc        Both trace stages clear, and ``trc_out`` is
                                 low from the first clk_trc edge after the
                                 assertion until data passes again.
@@ -285,3 +329,35 @@ Reset          Minimum length   Effect
 Each reset is asserted asynchronously and released synchronously to its own
 clock. Resets act independently. With all three asserted together, the block
 comes up with every port stopped, L at 256 and the counters at zero.
+
+An APB access in flight when ``line_rst_n`` is asserted ends with ``pslverr``
+unless the line group had already answered it. A schedule write that ends so
+may or may not have been done, and the entry then holds its old or its new
+value. The line group answers every access with ``pslverr`` from at most 12
+clk_line cycles after ``line_rst_n`` falls until the reset sequence ends.
+
+The reset sequence is counted in RTL simulation with ``line_rst_n`` rising at a
+falling edge of clk_line. The line, half and quarter logic then leave reset
+together on the 41st rising clk_line edge after it, which is a rising
+clk_quarter edge. The divided clocks keep running through a line reset. After
+the release the dividers stop with both divided clocks low for at most three
+clk_line cycles and restart 32 clk_line cycles before the release edge. No
+divided clock pulse is ever shorter than in normal running.
+
+An APB access in flight when ``presetn`` is asserted gets no answer. A write to
+the line group that was in flight either takes effect or not, and every enable
+is clear afterwards in both cases. An access may start in the first pclk cycle
+after ``presetn`` rises, and then takes up to 4 more wait states.
+
+Simulation
+----------
+
+The clock generator instantiates library cells, whose simulation models are in
+``tb/cells`` and must be compiled with the RTL at a time precision of 1 ps.
+Their delays put every internal clock edge 78 ps after the clk_line edge that
+causes it, so that the divided clocks and clk_line reach their flops at the
+same simulation time. With zero-delay cell models the divided clocks would
+trail clk_line by a delta cycle, and a flop on a divided clock would take the
+value that a clk_line flop launches at the same edge.
+A testbench therefore changes link inputs and samples link outputs away from
+the rising edge of clk_line, for example at its falling edge.

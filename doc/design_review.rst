@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Rows DR-1 to DR-12 come from that review.
+Rows DR-13 to DR-16 come from a second review of the reset and enable rules
+that the first review's fixes introduced. Every fix is in the specification
+or the interface chapter, and a serious row must have its test or run passing
+before sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The slot count for the header was known only from the frame-end entry,
+       up to 254 clk_half cycles after the header had to leave, so long frames
+       went out with a wrong count.
+     - serious
+     - The frame-start entry carries the slot count under its parity, and the
+       framer takes the header's index and count from it.
+     - ``+test=frames``, 1, 4, 64 and 255-slot frames at L = 2 and 256,
+       headers against the reference model, loopback without errors
+   * - DR-2
+     - Receive FIFO entries 3 to 6 were never used, because each write was
+       taken at the next clk_half edge, so the depth absorbed no frame-phase
+       offset.
+     - serious
+     - Each FIFO has a fill of 0 to DEPTH - 2 clk_half cycles per port, and
+       latency is stated at fill 0.
+     - ``+test=workload`` at fill 0 and DEPTH - 2, occupancy assertion and a
+       cover of full occupancy
+   * - DR-3
+     - The throughput figure counted busy transmit pins, so a crossbar select
+       stuck on bank 0 still gave 768 Gb/s.
+     - moderate
+     - Only words of frames that match the reference model bit for bit are
+       counted.
+     - ``+test=workload`` fails under the stuck-select mutant
+   * - DR-4
+     - Counted from the receive pins to the transmit pins, the pipeline took
+       exactly 18 cycles and left nothing for closure.
+     - moderate
+     - Slot assembly and FIFO write share one cycle, and the framer select is
+       folded into the output register, giving 15 or 16.
+     - ``+test=latency``, both receive word phases
+   * - DR-5
+     - ``presetn`` alone cleared the enables, and the gates closed with a
+       header on the pins, a frozen schedule entry kept winning arbitration,
+       and a re-enabled receiver resumed mid-frame at wrong indices.
+     - serious
+     - Enables act at frame boundaries, a stopped port is held in reset
+       before its gates close, and schedule writes check a synchronized
+       stopped status.
+     - ``+test=enables`` at every word position of a frame, ``+test=resets``
+   * - DR-6
+     - An asynchronous divider reset just after a clk_half edge cut the high
+       phase to about 120 ps.
+     - moderate
+     - The dividers are held synchronously for two clk_line cycles and the
+       domains are released together on one clk_quarter edge.
+     - ``+test=resets`` at 20 ps steps over a clk_quarter period with a
+       schedule write in flight, minimum-high-time checker
+   * - DR-7
+     - ASAP7 has no scan flop with a reset pin, so asynchronously reset flops
+       stayed off the chains.
+     - moderate
+     - Only the reset synchronizers have an asynchronous clear, and the
+       unscanned flops are listed.
+     - scan insertion report by cell type, scan shift simulation of every
+       chain
+   * - DR-8
+     - A header with one index bit flipped passed its code check and its
+       slots overwrote another frame's indices.
+     - moderate
+     - The header carries a CRC-8 over code, index and count, checked before
+       the first slot is written.
+     - ``+test=errors``, single-bit errors at every header bit
+   * - DR-9
+     - With RVT clock cells and the clock pin at the west edge, insertion
+       reached 455 to 550 ps at SS against 380 and 450 ps.
+     - serious
+     - The clock pin moved to the middle of the south edge, ``clock_gen`` sits
+       at the centre with SLVT cells and M6 and M7 trunks, under a
+       per-segment insertion budget.
+     - clock tree trial at SS and FF
+   * - DR-10
+     - In shift mode the bypass skipped the divider delay, so the divided
+       trees arrived 80 to 140 ps early and half-to-line scan hops failed
+       hold at FF.
+     - serious
+     - The bypass muxes take their test input after the line branch's matched
+       delay.
+     - shift-mode timing at SS and FF
+   * - DR-11
+     - The macros' 50 ps input hold, valid at every corner, failed at about
+       3,700 pins at FF, and repair would crowd 7 um channels.
+     - moderate
+     - Macro clock pins are tapped about 30 ps early, channels are at least
+       8 um, and the hold buffers are counted.
+     - FF hold report after the clock tree trial, with the repair cell count
+   * - DR-12
+     - Placed R0 and MY in the south row, the slot-buffer macros' data pins
+       faced the die edge.
+     - moderate
+     - The south row is placed R180 and MX, so every data pin faces the
+       centre band.
+     - floorplan check, global-route congestion in the south channels
+   * - DR-13
+     - An asynchronous reset assertion reached the synchronously reset
+       divider flops at any instant and could leave runt divided pulses.
+     - serious
+     - Two clk_line flops without asynchronous clear retime the assertion
+       before any synchronous use, and the dividers stop only with both
+       divided clocks low.
+     - ``+test=resets`` with the minimum-high-time checker, clock-domain
+       crossing check
+   * - DR-14
+     - A schedule write just after a transmit enable was accepted on a stale
+       stopped status and changed a running schedule.
+     - moderate
+     - The line group decides each access from its own state, including an
+       enable not yet acted on.
+     - ``+test=schedule``, a write right after an enable ends with an error
+       and changes nothing
+   * - DR-15
+     - ``presetn`` alone changed L and the fills while ports were sending
+       frames.
+     - serious
+     - L and the fills are working copies in the line group, loaded only
+       while the ports affected are stopped, which ``presetn`` leaves as they
+       are.
+     - ``+test=resets``, ``presetn`` in mid-traffic, frames end without error
+   * - DR-16
+     - Outputs reading a disabled receiver's slot buffer got a frozen word,
+       because the buffer's clock was gated.
+     - moderate
+     - The slot buffers and their read path run on the ungated clk_half, so a
+       disabled receiver's buffer keeps its values and stays readable.
+     - ``+test=enables``, reads from a disabled port's buffer,
+       ``+test=conflicts``

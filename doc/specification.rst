@@ -1,0 +1,481 @@
+Specification
+=============
+
+Nebo-VWR is the relay fabric of a multi-FPGA prototyping interconnect chip.
+Sixteen link ports receive framed 32-bit words at 1.5 GHz. Every received
+64-bit slot is written into its input port's slot buffer at the slot's index,
+and every output port reads one slot per clk_half cycle from any input port's
+buffer under a compiled schedule. Values are thereby retimed between links with
+different multiplexing ratios and frame phases. The block also carries the
+trace engine's 384-bit bus from its north edge to its south edge through two
+clk_trc stages.
+
+The block is one flat level, ``nebo_vwr``, in ASAP7. What is visible at the
+pins and registers is given in the interface chapter. This chapter gives the
+structure, clocks, resets, test plan, floorplan and budgets behind it.
+
+Units
+-----
+
+=============== ========= ===================== ==================================================
+Unit            Instances Clock                 Contents
+=============== ========= ===================== ==================================================
+``clock_gen``   1         clk_line              divide-by-2 and divide-by-4 flops, matched line
+                                                branch, test bypass muxes, reset synchronizers and
+                                                the reset sequence
+``port_rx``     16        clk_line              input registers, frame alignment, header check,
+                                                CRC-16, slot-index tracking, slot assembly, write
+                                                side of the receive FIFO
+``align_fifo``  32        clk_line, clk_half    ratio FIFO of DEPTH 64-bit entries with their tags
+                                                and a programmable fill
+``slot_buffer`` 16        clk_half              write stage and two 1R1W 128x64 macros (bank 0
+                                                holds even slot indices, bank 1 odd)
+``schedule``    16        clk_quarter, clk_half one single-port 128x64 macro, quarter-rate
+                                                sequencer, entry unpacking and parity check
+``read_xbar``   1         clk_half              read-address crossbar from 16 schedule entries to
+                                                32 bank read ports, with bank arbitration
+``data_xbar``   1         clk_half              64-bit crossbar from 32 bank outputs to 16
+                                                transmit FIFOs
+``port_tx``     16        clk_line              read side of the transmit FIFO, framer, CRC-16,
+                                                output registers
+``trace_pipe``  1         clk_trc               two 384-bit pipeline stages
+``apb_regs``    1         pclk                  APB3 slave, register file, counter snapshots and
+                                                the handshakes to the line group
+=============== ========= ===================== ==================================================
+
+Every macro, clock gate, clock mux and synchronizer sits behind a wrapper:
+``sram_1r1w_128x64`` (kit macro ``fakeregfile_128x64``), ``sram_1p_128x64``
+(kit macro ``fakeram7_128x64``), ``clock_gate``, ``clock_mux`` and
+``sync_2ff``. The kit ships no usable simulation model for either macro, so
+the wrappers carry the project's own. A read and a write of one 1R1W address
+at the same edge return the old word.
+
+DEPTH is the alignment FIFO depth (2 to 8, planned 6). A receive FIFO is
+written at most once every two clk_line cycles and read once per clk_half
+cycle, so at fill 0 it holds at most two entries. A fill of f clk_half cycles
+raises the occupancy to f + 2, so the fill range is 0 to DEPTH - 2 and DEPTH 6
+absorbs a frame-phase offset of four clk_half cycles (eight link words) on each
+side.
+
+Data path
+---------
+
+A receiver checks the header and then assembles each pair of payload words
+into a slot, tagged with its index. The receive FIFO moves the slot into the
+half-rate domain, and the write stage writes it into bank ``index[0]`` at row
+``index[7:1]``. Slots are forwarded as they arrive, because the latency budget
+cannot hold a frame.
+
+Each schedule macro word holds the entries of two consecutive clk_half cycles,
+so the macro is read once per clk_quarter cycle. The sequencer unpacks the
+entries, checks parity, keeps the frame state and sends each entry's bank
+address to ``read_xbar`` one clk_half cycle ahead of the data. ``read_xbar``
+arbitrates every bank among the outputs that address it, and ``data_xbar``
+returns each bank's word to every output that asked for it. The transmit FIFO
+takes the slot back to clk_line, where the framer inserts the header, the
+payload words and the CRC word.
+
+The entry format, the frame rules of the schedule and the arbitration rule are
+given in the sections Schedule and Bank reads of the interface chapter. The
+reference model, ``model/vwr_model.py``, implements them at frame level and
+writes the test cases under ``tests/cases``.
+
+Throughput
+----------
+
+A link carries one 32-bit word per clk_line cycle, which is 48 Gb/s at
+1.5 GHz. An output port reads one 64-bit slot per clk_half cycle, which is
+also 48 Gb/s, so the fabric runs at line rate on every port, and 16 ports
+give 768 Gb/s in each direction. A frame of n slots takes n + 1 schedule
+entries, and the free entry carries the CRC word of one frame and the header
+of the next. With 255-slot frames and L = 256 the transmit pins therefore
+carry a word in every clk_line cycle, and 255 of every 256 slot times carry
+payload.
+
+Relay latency
+-------------
+
+Relay latency is defined in the section Relay latency of the interface
+chapter. Its count through the pipeline at fill 0 is:
+
+=============================================== ======== ================
+Step                                            Domain   clk_line cycles
+=============================================== ======== ================
+sampled into the receive register               line     1
+slot assembled and written into the receive     line     1
+FIFO
+FIFO head taken at the next clk_half edge       half     1 or 2
+write stage register                            half     2
+bank write                                      half     2
+bank read at the next schedule entry            half     2
+data crossbar register                          half     2
+transmit FIFO write                             half     2
+transmit FIFO head taken by the line side       line     1
+framer select and output register               line     1
+total, pins to pins                                      15 or 16
+=============================================== ======== ================
+
+The one-cycle difference comes from the phase of the slot's last word against
+clk_half. The limit is 18, which leaves two cycles for closure. The schedule
+and read-address path runs one clk_half cycle ahead of the data and adds
+nothing to the count. Each clk_half cycle of receive or transmit fill adds two
+clk_line cycles. The trace pipeline is exactly two clk_trc stages from pin to
+pin.
+
+Clocks
+------
+
+=============== =============================== ========== ================ ============
+Clock           Source                          Period     Setup            Hold
+                                                           uncertainty      uncertainty
+=============== =============================== ========== ================ ============
+``clk_line``    port, middle of the south edge  666.7 ps   20 ps            8 ps
+``clk_half``    divide-by-2 flop in             1333.3 ps  40 ps            8 ps
+                ``clock_gen``
+``clk_quarter`` divide-by-4 flop in             2666.7 ps  80 ps            8 ps
+                ``clock_gen``
+``clk_trc``     port, middle of the north edge  1000 ps    30 ps            8 ps
+``pclk``        port, east end of the south     10 ns      300 ps           8 ps
+                edge
+=============== =============================== ========== ================ ============
+
+The setup uncertainty is 3% of each period. In shift mode every clock runs at
+100 MHz with 300 ps.
+
+The divided clocks are generated clocks defined on the buffer after each
+divider flop, because the tree builder cannot start at the flop's own output.
+Both are edge-aligned with clk_line. The divide-by-4 flop toggles at the
+clk_line edges on which clk_half rises, so clk_half and clk_quarter rise
+together, and both are low in one divider state only. Every crossing among
+clk_line, clk_half and clk_quarter is timed as synchronous. A multicycle path
+is used only where a pointer or phase rule guarantees it, and each one has its
+reason in the constraints and an assertion in the testbench. pclk crossings
+use handshakes with 2-flop synchronizers. clk_trc crosses nothing.
+
+The clk_line branch passes through a delay matched to the divider flop and its
+buffer and then through a mux of the bypass muxes' cell, so the three trees
+start together. The bypass muxes take their test input from the output of that
+matched delay, so the trees also start together in shift mode. ``clock_gen``
+sits at the die centre, its cells and every tree buffer are SLVT, and the
+trunks run on M6 and M7.
+
+The trees are built to one latency target. Insertion is at most 380 ps on
+clk_line and 450 ps on the divided clocks from the clk_line pin, skew is at
+most 60 ps in each domain, and the launch-to-capture arrival spread at every
+ratio-crossing flop pair is at most 60 ps at SS and FF. The insertion budget
+at SS is:
+
+=========================================================== ======
+Segment, clk_line pin to the farthest sink                  ps
+=========================================================== ======
+trunk from the pin to ``clock_gen``, about 100 um            50
+divider flop and buffer, or the matched delay, then the mux  120
+distribution to the farthest sink, about 240 um              110
+clock gate and leaf buffer                                   50
+sum                                                          330
+with 5% derate                                               347
+=========================================================== ======
+
+This leaves 33 ps on clk_line and 103 ps on the divided clocks. A half-rate
+to line-rate crossing has one 667 ps cycle, so after the 20 ps uncertainty and
+the 60 ps spread its path may take 587 ps at SS. The same spread and the 8 ps
+hold uncertainty must be covered by the shortest crossing path at FF.
+
+The macros' views are typical only, and their 50 ps hold on every input holds
+at every corner. The macro clock pins are therefore tapped about 30 ps early,
+inside the skew limit, and the hold buffers that remain are counted in the
+placed cells and given room in the pin channels.
+
+Clock gates are coarse, one for each port's line logic and one for its half
+logic, so a stopped port stops its clocks without changing tree balance. The
+slot buffers, their write stages and their read path are on the ungated
+clk_half, so a disabled receiver's buffer keeps its values and stays readable.
+
+Resets
+------
+
+There are three resets, each active low: ``line_rst_n`` for the line, half
+and quarter domains with the dividers, ``trc_rst_n`` for the trace stages and
+``presetn`` for the APB slave. Each is asserted asynchronously into its
+synchronizer and released synchronously. Only the synchronizer flops have an
+asynchronous clear. Every other flop resets synchronously or has no reset, so
+it maps to a scan flop (``SDFHx1`` has no reset pin).
+
+The line reset sequence runs in ``clock_gen`` on clk_line:
+
+===== ==================================================================== ==================
+Step  What happens                                                         clk_line cycles
+===== ==================================================================== ==================
+1     The synchronizer clears at once. Two more clk_line flops without      2
+      asynchronous clear retime the assertion before any synchronous use.
+2     The line, half and quarter logic enters synchronous reset.            next edge of each
+3     The dividers stop in the state in which both divided clocks are low,  up to 3, then 2
+      and stay there for two clk_line cycles.
+4     The dividers run again while the three domains stay in reset.         while the pin is
+                                                                            low
+5     After the pin rises, the synchronizer and the retiming flops pass     4
+      the release.
+6     A counter holds the domains in reset for eight clk_quarter cycles.    32
+7     The domains leave reset together at the next edge on which clk_half   up to 4
+      and clk_quarter both rise.
+===== ==================================================================== ==================
+
+The retiming flops keep a reset that is asserted at any instant from reaching
+the divider flops' synchronous logic, so no divided pulse is cut short. The
+release comes at most 40 clk_line cycles after the pin rises, within the 48
+that the interface chapter allows. The minimum assertion of four clk_line
+cycles covers the synchronizer and the two retiming flops, so the sequence
+runs in full even when the pin rises at once. The counter of step 6 starts
+only after step 3 has ended.
+
+During the sequence the transmit output registers are in reset and send idle
+words, the receivers ignore their pins and the APB slave ends every access
+except to ``ID`` with an error, because ``STATUS`` bit 0 is low. The
+schedule macros see no write, so the schedules keep their contents. An APB
+access that is in flight when the line reset is asserted ends with an error
+if the line group has not answered. A schedule write that ends so may or may
+not have been done, and the entry then holds its old or its new value.
+
+``trc_rst_n`` clears both trace stages at the first clk_trc edge after the
+assertion. Its minimum of three clk_trc cycles is that edge and the two
+synchronizer stages that release it.
+
+``presetn`` returns the APB slave and the pclk registers to their reset values
+and clears every enable, so each port stops at its next frame boundary. L and
+the fills are working copies in the line group, which are loaded only while
+the ports affected are stopped, and ``presetn`` leaves them and the counters
+as they are. Ports that are sending frames therefore finish them with the
+same L and fills. The pclk side of each handshake returns to idle. An access
+that starts after ``presetn`` waits, with ``pready`` low, until the line group
+has dropped its side of any earlier request. The minimum of two pclk cycles is
+the synchronizer's release.
+
+The resets act independently. ``line_rst_n`` alone clears L, the fills and
+the line group's copies of the enables. The APB slave sees the line group in
+reset through the synchronized status and clears its own enable bits, so the
+registers read back their reset values once the sequence has ended.
+With all three asserted together, every register is at its reset value and
+the block comes up with every port stopped. The visible effect of each
+reset is tabulated in the section Resets of the interface chapter.
+
+Enables and stopped ports
+-------------------------
+
+An enable reaches the line group through a synchronizer and takes effect at a
+frame boundary. A stopped port is held in synchronous reset before its clock
+gates close, so it is out of frame, its FIFOs are empty, its transmit pins are
+idle and its schedule entries make no bank request. Its transmitter reports
+stopped through a status synchronized back to pclk.
+
+The line group decides each schedule access from its own state, including an
+enable that it has accepted and not yet acted on. A schedule write that
+follows a transmit enable is therefore refused even while the stopped status
+seen at pclk is still stale. A change of L or of a fill is taken in the same
+way only while the ports affected are stopped.
+
+Modes
+-----
+
+====== ================= ==================================================
+Mode   Settings          Clocks
+====== ================= ==================================================
+func   ``test_mode`` 0,  as in the clock table
+       ``scan_en`` 0
+shift  ``test_mode`` 1,  every clock port at 100 MHz, dividers bypassed
+       ``scan_en`` 1
+====== ================= ==================================================
+
+Scan
+----
+
+Scan uses 32 chains, stitched by location after the first global placement.
+Each chain holds flops of one clock group. The line, half and quarter domains
+form one group, because all three run from clk_line in shift mode with the
+same root delay. At about 27,500 flops the chains are:
+
+========== ============================ ======= ======================
+Chains     Group                        Flops   Flops per chain
+========== ============================ ======= ======================
+0 to 28    clk_line, half, quarter      25,500  about 880
+29         clk_trc                      768     768
+30 and 31  pclk                         1,200   about 600
+========== ============================ ======= ======================
+
+The longest chain shifts in about 8.8 us at 100 MHz. The clock gates pass
+their clocks when ``test_mode`` is 1. These flops are not scanned:
+
+============================== ======= ====================================
+Flops                          Count   Reason
+============================== ======= ====================================
+line reset synchronizer        2       asynchronous clear
+line reset retiming flops      2       part of the reset synchronizer
+trace reset synchronizer       2       asynchronous clear
+APB reset synchronizer         2       asynchronous clear
+clk_half divider flop          1       a clock source, bypassed in shift
+clk_quarter divider flop       1       a clock source, bypassed in shift
+============================== ======= ====================================
+
+Floorplan
+---------
+
+The macros take 14,767 um2: 32 slot-buffer macros of 8.36 x 33.6 um
+(8,989 um2) and 16 schedule macros of 16.72 x 21.6 um (5,778 um2). With about
+16,000 um2 of cells, 56% utilization needs a core of 54,946 um2, which is
+277.4 x 198.1 um at 1.4:1. On the kit's 0.054 x 0.27 um site the core is
+5,140 sites by 734 rows, 277.56 x 198.18 um (55,007 um2, 55.9%). A margin of
+2.16 um gives a die of 281.88 x 202.50 um. The outline is frozen at RTL
+freeze.
+
+================ ======================= ==============================================
+Region           Place                   Contents
+================ ======================= ==============================================
+port bands       along the west and east receivers, transmitters and both FIFOs of each
+                 edges, 39.9 um wide     port, port 0 at the north end of the west band
+                                         and port 15 at the south end of the east band
+macro rows       along the north and     16 slot-buffer macros in each row, ports 0 to
+                 south edges, between    3 (west half) and 8 to 11 (east half) in the
+                 the port bands, 33.6 um north row, ports 4 to 7 and 12 to 15 in the
+                 tall                    south row
+centre band      between the rows,       schedule macros, ``read_xbar`` and
+                 130.98 um tall          ``data_xbar`` at the centre, ``clock_gen`` at
+                                         the die centre, the trace stages along the
+                                         band's north and south edges, ``apb_regs`` at
+                                         the south-east
+================ ======================= ==============================================
+
+A slot-buffer macro has its pins on one side, with the data pins in the
+lower 19 um. The macros stand in face-to-face pairs around a pin channel of
+8 um. In the north row each pair is placed MY then R0 from west to east, and
+in the south row R180 then MX, so every macro's pins face its channel and its
+data pins face the centre band. A pair is 24.72 um wide and pairs abut back
+to back, so a row is 8 x 24.72 = 197.76 um long. That sets the port bands to
+(277.56 - 197.76) / 2 = 39.9 um, which holds the ports' 9,200 um2 of cells at
+58%.
+
+A channel serves two macros with about 290 signal wires (64 read data, 64
+write data, 14 address and 4 control bits each), which leave it vertically.
+The 64 write-mask pins of each macro are tied high by tie cells inside the
+channel.
+An 8 um channel has 222 M3 and 166 M5 tracks, so the wires take 75% of
+them and leave room for the hold buffers. A narrower channel would not.
+
+The schedule macros stand in two face-to-face column pairs, one for outputs 0
+to 7 west of centre and one for outputs 8 to 15 east of it. Each column holds
+four macros (86.4 um), the west column of a pair is placed MY and the east
+column R0, and the pin channel between them is 8 um, so a pair is 41.44 um
+wide. The pairs stand 10 um from the port bands, which leaves 94.9 um between
+them for the crossbars and ``clock_gen``.
+
+================ ============ ================================================
+Pins             Edge         Place
+================ ============ ================================================
+ports 0 to 7     west         528 pins on M4 and M6, 24.8 um per port, port 0
+                              at the north end
+ports 8 to 15    east         528 pins on M4 and M6, port 8 at the north end
+``trc_in``       north        384 pins on M5 and M7 over the macro row, 0.51
+                              um apart
+``clk_trc``,     north        middle
+``trc_rst_n``
+``trc_out``      south        384 pins on M5 and M7 over the macro row
+``clk_line``,    south        middle
+``line_rst_n``
+APB, ``pclk``,   south        east end, outside the macro row
+``presetn``
+test pins        south        west end, outside the macro row
+================ ============ ================================================
+
+The block has 1,981 signal pins. The trace wires run vertically on M5 and M7
+over the macros, which block M1 to M4 only, so they cross the crossbar's
+mainly horizontal wiring instead of sharing its channels.
+
+Power grid
+----------
+
+The standard cell rows have M1 and M2 rails. Straps on M5, M6 and M7 connect
+the rails to an M8 and M9 mesh, and the M5 straps also meet the macros' M4
+supply pins, which run across each macro. Over the macro rows the M5 pairs
+are at most 4.18 um apart, so every slot-buffer macro meets at least two.
+Supply enters at bump sites on a 50 um grid for each rail, with VDD and VSS
+offset by 25 um in both directions, and sign-off takes them as source points.
+The M8 and M9 stripes of each rail run through its bumps, so no point of the
+core is more than 35 um from a bump of each rail.
+
+The static IR drop limit is 2.5% per rail, 17.5 mV at the typical 0.7 V, and
+the whole budget belongs to this level, because it has no hierarchy. The
+macros draw 3.4 mA each (slot buffer, 2.4 mW) and 1.1 mA each (schedule,
+0.8 mW), 128 mA in all. These powers are estimates, because the macro views
+carry none. The kit gives M8 and M9 no resistance, so the drop is known only
+from the sign-off measurement.
+
+Routing and cells
+-----------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The clock trunks
+use M6 and M7. SLVT cells are at most 28% of cells. The clock tree and
+``clock_gen`` take about 1,500 SLVT cells (1.7% of 88,000), which leaves about
+23,000 for timing repair.
+
+Size
+----
+
+============================================================ ======= ========
+Part                                                         Flops   Cells
+============================================================ ======= ========
+32 alignment FIFOs at DEPTH 6                                14,200  35,000
+data crossbar and its registers                              1,000   12,300
+read-address crossbar                                        300     3,500
+receivers and transmitters without FIFOs                     4,000   12,000
+counters, sequencers and write stages                        6,000   14,000
+trace pipeline                                               768     1,600
+APB and registers                                            1,200   4,000
+total, synthesized                                           27,500  82,000
+============================================================ ======= ========
+
+Hold buffers at the macros' address and data inputs and the clock tree bring
+the placed count to about 88,000. DEPTH is set after the first synthesis so that
+the placed design comes nearest to that figure.
+
+Verification
+------------
+
+The testbench is written from this specification and the interface chapter.
+Its runs are ``+test=workload``, ``+test=latency``, ``+test=frames``,
+``+test=resets``, ``+test=enables``, ``+test=errors``, ``+test=conflicts`` and
+``+test=schedule``. The workload drives every receive link with back-to-back
+frames and keeps every transmit link busy for at least one design cycle at
+L = 256. It prints ``FIGURE throughput_gbps``, the words per clk_line cycle at
+the transmit pins over all 16 ports times 48 Gb/s, counting only words of
+frames that match the reference model bit for bit, so that a fabric that
+relays every slot correctly gives 768. It also prints
+``FIGURE slots_per_cycle``, the correct payload slots per port per clk_half
+cycle. The latency run prints ``FIGURE relay_latency_cycles`` for both receive
+word phases and gives the larger.
+
+``python3 model/vwr_model.py --self-test`` checks the model against typed-in
+check values and hand-worked cases. ``--write-cases tests/cases`` writes
+these files, which the testbench reads with ``$readmemh``:
+
+========================== ==========================================================
+File                       Contents
+========================== ==========================================================
+``slot_values.hex``        slot value of index i on input port p, line 256 p + i
+``workload_schedule.hex``  L = 256, entry e of output p at line 256 p + e
+``workload_frames.hex``    the frame that each output sends in every design cycle,
+                           512 words at line 512 p
+``conflict_schedule.hex``  L = 16, outputs 0 to 4 meeting on banks of ports 5 and 9,
+                           and output 6 with a bad-parity entry in a frame and a
+                           bad frame-start entry
+``conflict_frames.hex``    each output's frame in every design cycle, 16 words at
+                           line 16 p, zero filled
+``conflict_counters.hex``  what one whole design cycle adds to each counter of port p
+``receive_stream.hex``     one receive word per clk_line cycle with the mark in bit
+                           32, with header errors at every bit, payload and CRC-word
+                           errors, marks inside a frame
+``receive_counters.hex``   the receiving port's counters after the stream
+``receive_writes.hex``     the slots written, in order, with the index in bits 71:64
+========================== ==========================================================
+
+The output frames of the workload and conflict cases do not depend on timing,
+provided that every receive link repeats the values of ``slot_values.hex``
+for each index and the transmitters start after every slot has been written
+once.

@@ -1,0 +1,2 @@
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M9
