@@ -58,6 +58,13 @@ package vwr_pkg;
   localparam int ENTRY_COUNT_LO = 1;
   localparam int ENTRY_PARITY = 0;
 
+  // transmit fifo tag
+  localparam int TAG_SLOT = 0;
+  localparam int TAG_ZERO = 1;
+  localparam int TAG_CRC = 2;
+  localparam int TAG_HEADER = 3;
+  localparam int TX_TAG_BITS = 4;
+
   // apb map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CYCLE_LEN = 16'h0004;
