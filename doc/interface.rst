@@ -352,12 +352,18 @@ after ``presetn`` rises, and then takes up to 4 more wait states.
 Simulation
 ----------
 
-The clock generator instantiates library cells, whose simulation models are in
-``tb/cells`` and must be compiled with the RTL at a time precision of 1 ps.
-Their delays put every internal clock edge 78 ps after the clk_line edge that
-causes it, so that the divided clocks and clk_line reach their flops at the
-same simulation time. With zero-delay cell models the divided clocks would
-trail clk_line by a delta cycle, and a flop on a divided clock would take the
-value that a clk_line flop launches at the same edge.
-A testbench therefore changes link inputs and samples link outputs away from
-the rising edge of clk_line, for example at its falling edge.
+The clock generator instantiates library cells. Their simulation models in
+``tb/cells`` follow the cells' Liberty functions and have no delay, as in
+sign-off. The divided clocks come from divider flops, so they rise a delta
+cycle after clk_line, and a flop on clk_half or clk_quarter takes the new value
+of a clk_line register that changes on the same edge. The RTL avoids this
+because every clk_line register that a clk_half or clk_quarter flop samples
+changes only on clk_line edges where no divided clock rises. Results are
+therefore the same as with cell models whose delays bring every clock edge to
+its flops at one time.
+
+A testbench changes link inputs and samples link outputs away from the rising
+edge of clk_line, for example at its falling edge. It asserts and releases
+``line_rst_n`` and ``presetn`` away from the rising edges of clk_line and pclk,
+because a reset synchronizer whose input changes on its own clock edge can
+take the change one cycle earlier or later.

@@ -83,9 +83,11 @@ module apb_regs #(
     .response_error(response_error)
   );
 
-  // port status, held over each quarter cycle
+  // port status, held over each quarter edge
+  // Loaded one line cycle before the quarter edge, never on it, so that the
+  // configuration controller sees the same value in zero-delay simulation.
   always_ff @(posedge line_clk) begin
-    if (quarter_phase == 2'd3) begin
+    if (quarter_phase == 2'd2) begin
       rx_running_held <= rx_running;
       tx_running_held <= tx_running;
       rx_in_frame_held <= rx_in_frame;
@@ -142,6 +144,8 @@ module apb_regs #(
   );
 
   half_counters u_half_counters (
+    .line_clk(line_clk),
+    .line_phase(quarter_phase[0]),
     .half_clk(half_clk),
     .half_rst(half_rst),
     .half_phase(half_phase),

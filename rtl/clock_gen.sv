@@ -31,12 +31,14 @@ module clock_gen (
   logic divider_hold;
   logic mirror_half;
   logic mirror_quarter;
+  logic mirror_quarter_late;
   logic quarter_edge;
   logic line_reset_n_async;
   logic line_reset_n_held;
   sequence_state_t sequence_state;
   logic [2:0] sequence_count;
   logic release_line;
+  logic release_divided;
 
   // line branch, matched to a divider flop and its buffer
   BUFx2_ASAP7_75t_SL u_line_delay_0 (
@@ -138,6 +140,17 @@ module clock_gen (
   assign line_phase = ~mirror_half;
   assign quarter_edge = ~mirror_half & ~mirror_quarter & ~divider_hold;
 
+  // divided clock inputs
+  // A half or quarter flop that samples a line flop changing on the same edge
+  // takes the new value in zero-delay simulation, so every line register read
+  // by those flops changes only on line edges where no divided clock rises.
+  always_ff @(posedge line_clk) begin
+    mirror_quarter_late <= mirror_quarter;
+    if (~line_phase | divider_hold) begin
+      release_divided <= release_line & line_reset_n_held;
+    end
+  end
+
   // reset sequence
   // The hold always runs its three cycles, also when the reset returns
   // during it, because a hold cut short can shorten a low quarter phase.
@@ -191,12 +204,12 @@ module clock_gen (
   end
 
   always_ff @(posedge half_clk) begin
-    half_phase <= mirror_quarter;
-    half_rst <= ~release_line | (half_rst & ~half_phase);
+    half_phase <= mirror_quarter_late;
+    half_rst <= ~release_divided | (half_rst & ~half_phase);
   end
 
   always_ff @(posedge quarter_clk) begin
-    quarter_rst <= ~release_line;
+    quarter_rst <= ~release_divided;
   end
 
 endmodule

@@ -1,4 +1,6 @@
 module half_counters (
+  input  logic line_clk,
+  input  logic line_phase,
   input  logic half_clk,
   input  logic half_rst,
   input  logic half_phase,
@@ -18,6 +20,7 @@ module half_counters (
   logic [15:0] port_select;
   logic [4:0] type_select;
   logic clear_now;
+  logic [15:0] tx_slot_seen;
   logic [15:0] clear_rx_slots;
   logic [15:0] clear_tx_slots;
   logic [15:0] clear_parity;
@@ -59,6 +62,16 @@ module half_counters (
     clear_schedule <= clear_now && counter_offset == PORT_SCHEDULE_ERRORS[5:2] ? 16'd1 << counter_port : '0;
   end
 
+  // transmit slot events
+  // The transmitters raise this pulse on their line clock, on a rising
+  // clk_half edge. It is retimed on the line edge between two half edges so
+  // that the half counters never sample it on the edge where it changes.
+  always_ff @(posedge line_clk) begin
+    if (!line_phase) begin
+      tx_slot_seen <= ev_tx_slot;
+    end
+  end
+
   // counters
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     event_counter #(
@@ -78,7 +91,7 @@ module half_counters (
     ) u_tx_slots (
       .clk(half_clk),
       .rst(half_rst),
-      .count_event(ev_tx_slot[p]),
+      .count_event(tx_slot_seen[p]),
       .clear(clear_tx_slots[p]),
       .value(tx_slots_count[p])
     );

@@ -118,13 +118,15 @@ module line_counters (
                     | ({16'd0, frame_selected} & {32{type_select[2]}})
                     | (tx_frames_selected & {32{type_select[3]}});
 
-  // snapshot, loaded on quarter edges and held for the quarter domain
+  // snapshot for the quarter domain
+  // Loaded one line cycle before each quarter edge and held across it, to
+  // keep it off the edge where the configuration controller samples it.
   always_ff @(posedge line_clk) begin
     header_selected <= header_mux;
     crc_selected <= crc_mux;
     frame_selected <= frame_mux;
     tx_frames_selected <= tx_frames_mux;
-    if (quarter_phase == 2'd3) begin
+    if (quarter_phase == 2'd2) begin
       count_value <= type_mux;
     end
   end

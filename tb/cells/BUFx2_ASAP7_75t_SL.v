@@ -3,6 +3,6 @@ module BUFx2_ASAP7_75t_SL (
   output Y
 );
 
-  assign #18ps Y = A;
+  assign Y = A;
 
 endmodule

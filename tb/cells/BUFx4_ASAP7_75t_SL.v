@@ -3,6 +3,6 @@ module BUFx4_ASAP7_75t_SL (
   output Y
 );
 
-  assign #24ps Y = A;
+  assign Y = A;
 
 endmodule

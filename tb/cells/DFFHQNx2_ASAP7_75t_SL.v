@@ -8,7 +8,6 @@ module DFFHQNx2_ASAP7_75t_SL (
 
   always @(posedge CLK) state <= !D;
 
-  // clock-to-output delay at the slow corner, matched by the line branch
-  assign #54ps QN = state;
+  assign QN = state;
 
 endmodule
