@@ -1,0 +1,84 @@
+include tools/simulation.mk
+
+DESIGN ?= nebo_vwr
+BUILD_DIR ?= build/$(DESIGN)
+PYTHON_EXE ?= python3
+CHECKS_DIR = $(shell realpath -m $(BUILD_DIR)/checks)
+PLACED_DEF ?= $(BUILD_DIR)/4_place.def
+ROUTED_DEF ?= $(BUILD_DIR)/7_final.def
+FINAL_NETLIST ?= $(BUILD_DIR)/$(DESIGN).final.v
+FLOW_SETTINGS ?= flow/floorplan.tcl flow/cts.tcl flow/route.tcl
+MACRO_MODELS ?= tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
+RESET_FILES ?= rtl/vwr_pkg.sv $(filter-out rtl/vwr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+    $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)
+TIMING_CASE = TIMING_DEF=tests/cases/timing_bad/design.def TIMING_SDC=tests/cases/timing_bad/func.sdc \
+    TIMING_SPEF_SS=tests/cases/timing_bad/design.spef TIMING_SPEF_FF=tests/cases/timing_bad/design.spef
+
+.PHONY: own-checks own-checks-self-test check-floorplan check-floorplan-routed clock-report crossing-report \
+    slvt-share scan-flush reset-xcheck check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
+    scan-flush-self-test reset-xcheck-self-test
+
+own-checks: check-floorplan-routed clock-report crossing-report slvt-share scan-flush reset-xcheck
+
+own-checks-self-test: check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
+    scan-flush-self-test reset-xcheck-self-test
+
+# floorplan and scan targets, on the placed and on the routed layout
+check-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))
+
+check-floorplan-routed:
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(ROUTED_DEF) --routed $(addprefix --settings ,$(FLOW_SETTINGS))
+
+# clock trees and crossings, on sign-off's parasitics
+clock-report:
+	TIMING_DEF=$(ROUTED_DEF) TIMING_LOG=$(CHECKS_DIR)/clock_report.log openroad -no_init -exit scripts/clock_report.tcl
+
+crossing-report:
+	TIMING_DEF=$(ROUTED_DEF) TIMING_REPORT=$(CHECKS_DIR)/crossing_report.rst \
+	    openroad -no_init -exit scripts/crossing_report.tcl
+
+slvt-share:
+	$(PYTHON_EXE) scripts/slvt_share.py $(ROUTED_DEF)
+
+# scan shift through every chain of the final netlist
+scan-flush:
+	$(PYTHON_EXE) scripts/scan_flush/make_bench.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_flush \
+	    $(addprefix --macro-model ,$(MACRO_MODELS))
+	$(call own_simulation,$(CHECKS_DIR)/scan_flush/files.f,scan_flush_tb,1,$(CHECKS_DIR)/scan_flush/simulation.log); \
+	    status=$$?; grep -E "^chain|scan flush" $(CHECKS_DIR)/scan_flush/simulation.log; exit $$status
+
+# four-state reset sequences of the RTL
+reset-xcheck:
+	mkdir -p $(CHECKS_DIR)
+	printf '%s\n' $(abspath $(RESET_FILES) scripts/reset_xcheck/reset_xcheck_tb.sv) > $(CHECKS_DIR)/reset_xcheck.f
+	$(call own_simulation,$(CHECKS_DIR)/reset_xcheck.f,reset_xcheck_tb,1,$(CHECKS_DIR)/reset_xcheck.log); \
+	    status=$$?; grep -E "^(all|line|trc|presetn|reset X)|ERROR" $(CHECKS_DIR)/reset_xcheck.log; exit $$status
+
+# each check seen to fail on its own bad input
+check-floorplan-self-test:
+	$(PYTHON_EXE) scripts/check_floorplan.py --self-test
+
+timing-reports-self-test:
+	mkdir -p $(CHECKS_DIR)
+	$(TIMING_CASE) TIMING_LOG=$(CHECKS_DIR)/clock_case.log openroad -no_init -exit scripts/clock_report.tcl; \
+	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the clock report"
+	$(TIMING_CASE) TIMING_REPORT=$(CHECKS_DIR)/crossing_case.rst openroad -no_init -exit scripts/crossing_report.tcl; \
+	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the crossing report"
+
+slvt-share-self-test:
+	$(PYTHON_EXE) scripts/slvt_share.py --self-test
+
+scan-flush-self-test:
+	$(PYTHON_EXE) scripts/scan_flush/make_bench.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_flush_cut \
+	    --cut 5 $(addprefix --macro-model ,$(MACRO_MODELS))
+	$(call own_simulation,$(CHECKS_DIR)/scan_flush_cut/files.f,scan_flush_tb,1,$(CHECKS_DIR)/scan_flush_cut/simulation.log); \
+	    status=$$?; grep -E "^chain  5|scan flush" $(CHECKS_DIR)/scan_flush_cut/simulation.log; \
+	    test $$status -eq 1 && echo "self-test passed: the cut chain fails the scan flush"
+
+reset-xcheck-self-test:
+	mkdir -p $(CHECKS_DIR)
+	printf '%s\n' $(abspath tests/cases/reset_xcheck_bad.sv scripts/reset_xcheck/reset_xcheck_tb.sv) > $(CHECKS_DIR)/reset_case.f
+	$(call own_simulation,$(CHECKS_DIR)/reset_case.f,reset_xcheck_tb,1,$(CHECKS_DIR)/reset_case.log); \
+	    status=$$?; grep -E "pslverr|reset X" $(CHECKS_DIR)/reset_case.log; \
+	    test $$status -eq 1 && echo "self-test passed: the unreset error flag fails the reset check"
