@@ -1,0 +1,123 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_place
+set_dont_use $repair_dont_use
+free_hold_buffers
+set block [ord::get_db_block]
+
+# tree of SLVT buffers from clock_gen
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis \
+    -buf_list $tree_buffers \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -max_skew 40
+
+# mean of the early and late rising arrival at a pin, slow corner
+proc rise_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# macro clock pins one level up
+# The macros' views hold every input 50 ps after the clock at every corner.
+# Each macro clock pin moves from its leaf net to the input net of the leaf
+# buffer that drove it, so the macro is clocked one buffer delay (about
+# 30 ps) ahead of the registers of its region.
+estimate_parasitics -placement
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[get_property [get_pins $pin] is_register_clock]} {
+            lappend macro_clocks [list $iterm $pin]
+        }
+    }
+}
+set moved 0
+set leaf_pins {}
+foreach entry $macro_clocks {
+    lassign $entry iterm pin
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    dict set leaf_pins $pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            $iterm disconnect
+            $iterm connect [$input getNet]
+            incr moved
+            break
+        }
+    }
+}
+puts "cts: $moved of [llength $macro_clocks] macro clock pins moved above their leaf buffer"
+
+# long clock nets on M6 and M7
+# The clock networks are walked from the clock ports through every cell
+# that is not a register or macro; nets that span over 60 um are trunks.
+set block [ord::get_db_block]
+set pending [lmap port {clk_line clk_trc pclk} { [$block findBTerm $port] getNet }]
+set seen {}
+set trunks {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    set box [$net getTermBBox]
+    if {[um [expr {[$box dx] + [$box dy]}]] > 60} {
+        lappend trunks [$net getName]
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+}
+if {[llength $trunks]} {
+    set_net_routing -layers M6-M7 [get_nets $trunks]
+}
+puts "cts: [dict size $seen] clock nets, [llength $trunks] trunks kept to M6 and M7"
+
+# constraints again behind the tree, then repair at both corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $results/reports/5_cts_skew.txt
+report_clock_latency -corner slow > $results/reports/5_cts_latency.txt
+set out [open $results/reports/5_cts_macro_clocks.txt w]
+dict for {pin leaf} $leaf_pins {
+    set macro [rise_arrival $pin]
+    set registers [rise_arrival $leaf]
+    puts $out [format "%-50s %7.1f ps, its old leaf %7.1f ps, early by %6.1f ps" $pin $macro $registers [expr {$registers - $macro}]]
+}
+close $out
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+save_stage 5_cts
