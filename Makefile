@@ -1,43 +1,48 @@
-# nebo_vwr build: RTL checks, layout flow, sign-off
+# nebo_vwr build: RTL checks, layout flow, own checks and sign-off
 
 SHELL := /bin/bash
-TOP := nebo_vwr
-BUILD := build/$(TOP)
-CONFIG := signoff/$(TOP).toml
-JOBS ?= 8
+DESIGN := nebo_vwr
+BUILD_DIR ?= build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/eqcheck.mk
 
-.PHONY: all ci bench model signoff early checks floorplan-check clean
+.PHONY: all ci ci-function ci-layout model signoff early power-sources picture self-tests
 
 all: final
-
-# own simulation of the bench, outside sign-off
-bench:
-	$(SIM_BENCH)
 
 model:
 	python3 model/vwr_model.py --self-test
 
-# sign-off of every level, from a clean checkout to GDS
+# bump feed points for sign-off, from the power grid
+power-sources: $(BUILD_DIR)/3_pdn.odb
+	python3 scripts/power_sources.py $(BUILD_DIR)/3_pdn.def signoff/power_sources.toml
+
+early: $(BUILD_DIR)/4_place.odb
+	signoff run $(CONFIG) --early $(BUILD_DIR)/4_place.def --out build/ci/early -j $(JOBS)
+
+picture: $(BUILD_DIR)/7_final.png
+
+self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test eqcheck-self-test
+	python3 model/vwr_model.py --self-test
+
+# every level from a clean checkout to GDS, then the command and the own checks
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
-	$(MAKE) checks
+	$(MAKE) own-checks
 
-early: place
-	signoff run $(CONFIG) --early $(BUILD)/4_place.def --out build/ci/early -j $(JOBS)
+# the landing checks: function, then the flow through detailed routing
+ci: ci-function ci-layout
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --settings flow/settings.tcl
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function -j $(JOBS)
+	$(MAKE) self-tests
 
-checks:
-	@echo "own checks: see scripts/"
-
-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/ci/function -j $(JOBS)
-	$(MAKE) route
-	$(MAKE) early floorplan-check
-
-clean:
-	rm -rf $(BUILD) build/ci
+ci-layout: route
+	$(MAKE) early check-floorplan eqcheck
+	signoff run $(CONFIG) --only sdc,constrained,exceptions,routing,slack --out build/ci/layout -j $(JOBS) \
+	    -D layout=$(BUILD_DIR)/6_route.def

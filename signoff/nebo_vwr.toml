@@ -2,18 +2,23 @@ include = ["signoff/nebo_vwr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/nebo_vwr/7_final.def"
+
 [files]
-synth = "build/nebo_vwr/1_synth.v"
-def = "build/nebo_vwr/6_final.def"
-gds = "build/nebo_vwr/6_final.gds"
+synth = "build/nebo_vwr/synth/nebo_vwr.v"
+def = "$layout"
+gds = "build/nebo_vwr/nebo_vwr.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nebo_vwr_func.sdc"]
+sdc = ["constraints/nebo_vwr.sdc"]
+vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nebo_vwr_shift.sdc"]
+sdc = ["constraints/nebo_vwr.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -23,8 +28,6 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
-[power]
-mode = "func"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
