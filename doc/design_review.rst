@@ -32,9 +32,11 @@ before sign-off.
        offset.
      - serious
      - Each FIFO has a fill of 0 to DEPTH - 2 clk_half cycles per port, and
-       latency is stated at fill 0.
-     - ``+test=workload`` at fill 0 and DEPTH - 2, occupancy assertion and a
-       cover of full occupancy
+       latency is stated at fill 0. DEPTH was then set to 2 by the cell count
+       (specification, section Units), so the FIFOs hold exactly the two
+       entries that they use and every fill but 0 is refused.
+     - ``+test=workload`` at fill 0, ``+test=schedule`` for the refused
+       fills
    * - DR-3
      - The throughput figure counted busy transmit pins, so a crossbar select
        stuck on bank 0 still gave 768 Gb/s.

@@ -50,12 +50,17 @@ Every macro, clock gate, clock mux and synchronizer sits behind a wrapper:
 the wrappers carry the project's own. A read and a write of one 1R1W address
 at the same edge return the old word.
 
-DEPTH is the alignment FIFO depth (2 to 8, planned 6). A receive FIFO is
+DEPTH is the alignment FIFO depth, 2 to 8 by the plan. A receive FIFO is
 written at most once every two clk_line cycles and read once per clk_half
 cycle, so at fill 0 it holds at most two entries. A fill of f clk_half cycles
-raises the occupancy to f + 2, so the fill range is 0 to DEPTH - 2 and DEPTH 6
-absorbs a frame-phase offset of four clk_half cycles (eight link words) on each
-side.
+raises the occupancy to f + 2, so the fill range is 0 to DEPTH - 2.
+
+DEPTH was set from the first full synthesis, to the value that brings the
+placed design nearest the planned 88,000 cells. Synthesis gave 117,861 cells
+at DEPTH 6, 106,070 at DEPTH 4 and 94,642 at DEPTH 2, so DEPTH is 2 and the
+only fill is 0. The block then absorbs no frame-phase offset in its FIFOs, and
+link partners must be aligned by their own schedules. Throughput and latency
+do not depend on DEPTH.
 
 Data path
 ---------
@@ -431,9 +436,10 @@ APB and registers                                            1,200   4,000
 total, synthesized                                           27,500  82,000
 ============================================================ ======= ========
 
-Hold buffers at the macros' address and data inputs and the clock tree bring
-the placed count to about 88,000. DEPTH is set after the first synthesis so that
-the placed design comes nearest to that figure.
+The table is the plan's estimate at DEPTH 6. ASAP7's scan flop has only an
+inverted output, so every register stored true takes an inverter, about 28,000
+cells at DEPTH 6 that the estimate leaves out. The synthesized counts at each
+DEPTH are given in the section Units.
 
 Verification
 ------------
