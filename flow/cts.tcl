@@ -25,9 +25,11 @@ proc rise_arrival {pin} {
 
 # macro clock pins one level up
 # The macros' views hold every input 50 ps after the clock at every corner.
-# Each macro clock pin moves from its leaf net to the input net of the leaf
-# buffer that drove it, so the macro is clocked one buffer delay (about
-# 30 ps) ahead of the registers of its region.
+# Each macro clock pin leaves its leaf net for the input net of the leaf
+# buffer that drove it, behind a BUFx16f of its own, so the macro is clocked
+# within about 15 ps of the registers of its region. Hung straight on the
+# upper net, the 25 fF pins slowed its driver and every register below it
+# by up to 150 ps.
 estimate_parasitics -placement
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -44,8 +46,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set moved 0
 set leaf_pins {}
+set macro_groups {}
 foreach entry $macro_clocks {
     lassign $entry iterm pin
     set driver [[$iterm getNet] getFirstOutput]
@@ -57,12 +59,18 @@ foreach entry $macro_clocks {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
             $iterm disconnect
             $iterm connect [$input getNet]
-            incr moved
+            dict lappend macro_groups "[[$iterm getInst] getName] [[$input getNet] getName]" $pin
             break
         }
     }
 }
-puts "cts: $moved of [llength $macro_clocks] macro clock pins moved above their leaf buffer"
+set index 0
+dict for {key pins} $macro_groups {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $pins] \
+        -buffer_name macro_clock_$index -net_name macro_clock_$index
+    incr index
+}
+puts "cts: [dict size $leaf_pins] of [llength $macro_clocks] macro clock pins moved up, behind $index buffers"
 
 # long clock nets on M6 and M7
 # The clock networks are walked from the clock ports through every cell

@@ -89,13 +89,23 @@ puts "macros: [dict size $slot_macros] slot buffer, [dict size $schedule_macros]
 # the left edge in R0, so MY/R0 in the north row and R180/MX in the south
 # row turn every channel's pins, and the data pins in each macro's lower
 # part, towards the centre band.
-set channel 8.0
+#
+# The 24 nm pins are reached cleanly only where the M3 and M5 tracks cross
+# them at fixed places, otherwise the router's patches hit the macro's own
+# M4 supply bars. Every east-facing pin stands 8 nm and every west-facing
+# pin 88 nm right of a line of the 0.144 um grid common to the M3 (0.036)
+# and M5 (0.048) tracks, which puts the M5 track 20 nm inside the pin edge
+# in both. The channel is therefore 8.12 um and the pair pitch 25.056 um,
+# and the 0.216 um gap between pairs is closed below.
+set channel 8.12
+set pin_grid 0.144
+set pair_pitch 25.056
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [um [$regfile getWidth]]
 set regfile_height [um [$regfile getHeight]]
 set pair_width [expr {2 * $regfile_width + $channel}]
-set row_width [expr {8 * $pair_width}]
-set row_x0 [snap [expr {$middle_x - $row_width / 2}] $site_width]
+set row_width [expr {7 * $pair_pitch + $pair_width}]
+set row_x0 [expr {[snap [expr {$middle_x - $row_width / 2}] $pin_grid] + 0.024}]
 set row_x1 [expr {$row_x0 + $row_width}]
 set north_y [expr {$core_y1 - $regfile_height - 0.048}]
 set south_y $core_y0
@@ -112,7 +122,7 @@ proc place_pair {macros port x y left_orient right_orient} {
 }
 
 foreach north $north_ports south $south_ports column {0 1 2 3 4 5 6 7} {
-    set x [expr {$row_x0 + $column * $pair_width}]
+    set x [expr {$row_x0 + $column * $pair_pitch}]
     place_pair $slot_macros $north $x $north_y MY R0
     place_pair $slot_macros $south $x $south_y R180 MX
 }
@@ -124,17 +134,25 @@ set ram [[ord::get_db] findMaster fakeram7_128x64]
 set ram_width [um [$ram getWidth]]
 set ram_height [um [$ram getHeight]]
 set column_pair_width [expr {2 * $ram_width + $channel}]
-set column_height [expr {4 * $ram_height}]
+
+# The lowest pin of a schedule macro lies 48 nm above its bottom edge, so a
+# macro stacked flush on another has that pin hemmed in by the lower one's
+# M4 obstruction. Stacked macros stand four M4 tracks apart, and the gaps
+# are closed below M4.
+set stack_gap 0.192
+set ram_pitch [expr {$ram_height + $stack_gap}]
+set column_height [expr {4 * $ram_pitch - $stack_gap}]
 set column_top [snap [expr {$middle_y + $column_height / 2}] $row_height]
 set band_gap 10.0
 set column_sides [list \
     [expr {$row_x0 + $band_gap}] {0 1 2 3} {4 5 6 7} \
     [expr {$row_x1 - $band_gap - $column_pair_width}] {12 13 14 15} {8 9 10 11}]
+# the west column's pins on the same grid place as the slot buffers' pins
 foreach {left_edge left_ports right_ports} $column_sides {
-    set left_x [snap $left_edge $site_width]
+    set left_x [expr {[snap [expr {$left_edge - 0.016}] $pin_grid] + 0.016}]
     set right_x [expr {$left_x + $ram_width + $channel}]
     foreach left $left_ports right $right_ports level {1 2 3 4} {
-        set y [expr {$column_top - $level * $ram_height}]
+        set y [expr {$column_top - $level * $ram_pitch + $stack_gap}]
         place_macro -macro_name [[dict get $schedule_macros $left] getName] \
             -location [list $left_x $y] -orientation MY
         place_macro -macro_name [[dict get $schedule_macros $right] getName] \
@@ -142,6 +160,21 @@ foreach {left_edge left_ports right_ports} $column_sides {
     }
     puts [format "schedule columns: x %.3f to %.3f, y %.3f to %.3f" \
         $left_x [expr {$right_x + $ram_width}] [expr {$column_top - $column_height}] $column_top]
+}
+
+# gaps between stacked schedule macros
+dict for {port inst} $schedule_macros {
+    set box [$inst getBBox]
+    dict for {other below} $schedule_macros {
+        set under [$below getBBox]
+        set gap [expr {[$box yMin] - [$under yMax]}]
+        if {[$under xMin] == [$box xMin] && $gap > 0 && $gap < [dbu 1.0]} {
+            foreach layer {M1 M2 M3} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    [$box xMin] [$under yMax] [$box xMax] [$box yMin]
+            }
+        }
+    }
 }
 
 foreach inst [$block getInsts] {
@@ -165,6 +198,21 @@ dict for {key inst} $slot_macros {
         set x0 [$box xMin]
     }
     odb::dbObstruction_create $block $metal4 $x0 [$box yMin] [expr {$x0 + $strip}] [$box yMax]
+}
+
+# gaps between pairs, closed on M1 to M4
+dict for {key inst} $slot_macros {
+    set box [$inst getBBox]
+    dict for {other next} $slot_macros {
+        set beside [$next getBBox]
+        set gap [expr {[$beside xMin] - [$box xMax]}]
+        if {[$beside yMin] == [$box yMin] && $gap > 0 && $gap < [dbu 1.0]} {
+            foreach layer {M1 M2 M3 M4} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    [$box xMax] [$box yMin] [$beside xMin] [$box yMax]
+            }
+        }
+    }
 }
 
 # clock generator at the die centre
@@ -236,10 +284,16 @@ set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $r
 set test_pins [concat test_mode scan_en [bus_bits scan_in 0 31] [bus_bits scan_out 0 31]]
 set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.3f-%.3f" $core_x0 $row_x0]
 
-place_pin -pin_name clk_line -layer M5 -location [list $middle_x 0]
-place_pin -pin_name line_rst_n -layer M5 -location [list [expr {$middle_x + 1.0}] 0]
-place_pin -pin_name clk_trc -layer M5 -location [list $middle_x $die_y1]
-place_pin -pin_name trc_rst_n -layer M5 -location [list [expr {$middle_x + 1.0}] $die_y1]
+# Clock and reset pins stand on M5 tracks with their whole length inside the
+# die, because a pin centred on the edge lets the router's access reach past it.
+set pin_x [expr {0.012 + 0.048 * round(($middle_x - 0.012) / 0.048)}]
+set pin_length 0.084
+set pin_y0 [expr {$pin_length / 2}]
+set pin_y1 [expr {$die_y1 - $pin_length / 2}]
+place_pin -pin_name clk_line -layer M5 -location [list $pin_x $pin_y0] -pin_size [list 0.024 $pin_length]
+place_pin -pin_name line_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y0] -pin_size [list 0.024 $pin_length]
+place_pin -pin_name clk_trc -layer M5 -location [list $pin_x $pin_y1] -pin_size [list 0.024 $pin_length]
+place_pin -pin_name trc_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y1] -pin_size [list 0.024 $pin_length]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 

@@ -6,7 +6,9 @@ import klayout.db as db
 platform = os.environ["PLATFORM_DIR"]
 def_file, gds_file = sys.argv[1], sys.argv[2]
 
-options = db.LoadLayoutOptions()
+technology = db.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.macro_resolution_mode = 1
 lefdef.lef_files = [
@@ -17,10 +19,7 @@ lefdef.lef_files = [
     f"{platform}/lef/fakeregfile_128x64.lef",
     f"{platform}/lef/fakeram7_128x64.lef",
 ]
-technology = db.Technology()
-technology.load(f"{platform}/KLayout/asap7.lyt")
-options.lefdef_config.layer_map = technology.load_layout_options.lefdef_config.layer_map
-options.lefdef_config.dbu = technology.load_layout_options.lefdef_config.dbu
+options.lefdef_config = lefdef
 
 layout = db.Layout()
 layout.read(def_file, options)

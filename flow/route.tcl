@@ -12,9 +12,11 @@ estimate_parasitics -global_routing
 report_stage 6_global_route
 
 # repair on global routes
+# Hold is repaired with 10 ps in hand, because the extracted wires of
+# detailed routing took 6.4 ps of a 5 ps margin at the fast corner.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 
