@@ -42,8 +42,20 @@
     "files": ["tb/vwr_tb_pkg.sv", "tb/nebo_vwr_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +pclk_ns=4",
+      "+test=latency",
+      "+test=frames",
+      "+test=errors",
+      "+test=conflicts",
+      "+test=schedule",
+      "+test=enables",
+      "+test=fabric",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=resets +seed=3 +verilator+rand+reset+1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vwr_model.py",

@@ -124,6 +124,16 @@ module nebo_vwr_tb;
     cyc <= cyc + 1;
   end
 
+  // a release this close to a rising clk_line edge may be taken at that edge or the next
+  function automatic bit near_rising_edge();
+    real period;
+    real offset;
+    period = (line_high_ps + line_low_ps) * 0.001;
+    offset = $realtime - 0.1;
+    offset = offset - period * $floor(offset / period);
+    return offset < 0.005 || offset > period - 0.005;
+  endfunction
+
   task automatic fail(input string message);
     sb.now = cyc;
     sb.fail(message);
@@ -441,6 +451,7 @@ module nebo_vwr_tb;
     bit aborted;
     bit rx_was;
     bit tx_was;
+    longint started;
     port_mode_e rx_mode_was;
     port_mode_e tx_mode_was;
     rx_was = ctrl_rx[p];
@@ -470,7 +481,7 @@ module nebo_vwr_tb;
       sb.tx_mode[p] = PORT_STARTING;
       sb.tx_finished[p] = 1'b0;
       sb.next_known[p] = 1'b0;
-      sb.start_after[p] = -1;
+      sb.run_frames[p] = 0;
     end else if (!tx && tx_was) begin
       sb.tx_mode[p] = PORT_STOPPING;
     end
@@ -478,7 +489,20 @@ module nebo_vwr_tb;
     if (sb.verbose) begin
       $display("%0d: port %0d PORT_CTRL %h", cyc, p, ctrl_word(rx, tx, rx_fill, tx_fill));
     end
+    started = cyc;
+    if (tx && !tx_was) begin
+      sb.enable_low[p] = started;
+      sb.enable_high[p] = started + 1000;
+    end else if (!tx && tx_was) begin
+      sb.disable_low[p] = started;
+      sb.disable_high[p] = started + 1000;
+    end
     apb_transfer(1'b1, port_address(p, PORT_CTRL), ctrl_word(rx, tx, rx_fill, tx_fill), rdata, error, aborted);
+    if (tx && !tx_was) begin
+      sb.enable_high[p] = cyc;
+    end else if (!tx && tx_was) begin
+      sb.disable_high[p] = cyc;
+    end
     if (error) begin
       fail($sformatf("port %0d: PORT_CTRL write %h refused", p, ctrl_word(rx, tx, rx_fill, tx_fill)));
       sb.rx_mode[p] = rx_mode_was;
@@ -495,12 +519,16 @@ module nebo_vwr_tb;
       rx_settle_mode[p] = rx ? PORT_RUN : PORT_OFF;
       rx_settle_at[p] = cyc + SETTLE_CYCLES;
     end
-    // the first entry that a starting transmitter uses opens no frame, and counts a schedule error
-    // if it is a frame start
-    if (tx && !tx_was) begin
-      sb.start_after[p] = cyc + SETTLE_CYCLES;
-      sb.count_add(p, CNT_SCHEDULE, 0, 1);
-    end
+  endtask
+
+  // a PORT_CTRL write with a fill above DEPTH - 2 ends with pslverr and changes nothing, its enables included
+  task automatic ctrl_refused(input int p, input bit rx, input bit tx, input int rx_fill, input int tx_fill);
+    logic [31:0] status;
+    apb_read(port_address(p, PORT_STATUS), status);
+    apb_write(port_address(p, PORT_CTRL), ctrl_word(rx, tx, rx_fill, tx_fill), 1'b1);
+    apb_expect(port_address(p, PORT_CTRL), ctrl_word(ctrl_rx[p], ctrl_tx[p], ctrl_rx_fill[p], ctrl_tx_fill[p]));
+    line_cycles(SETTLE_CYCLES);
+    apb_expect(port_address(p, PORT_STATUS), status, 32'h3);
   endtask
 
   task automatic rx_enable(input int p, input bit on);
@@ -530,6 +558,7 @@ module nebo_vwr_tb;
     while (sb.tx_busy(p)) begin
       @(negedge clk_line);
     end
+    sb.run_stopped(p);
     sb.tx_mode[p] = PORT_OFF;
     if (sb.verbose) begin
       $display("%0d: transmitter %0d stopped", cyc, p);
@@ -574,10 +603,12 @@ module nebo_vwr_tb;
   // the old L holds until the position next returns to 0
   task automatic set_cycle_len(input int length);
     int old_length;
+    longint started;
     old_length = sb.cycle_len;
+    started = cyc;
     apb_write(ADDR_CYCLE_LEN, 32'(length));
-    sb.set_cycle_len(length);
-    line_cycles(2 * old_length + 8);
+    sb.set_cycle_len(length, started, cyc);
+    line_cycles(2 * old_length + FIRST_ENTRY_CYCLE + 8);
   endtask
 
   task automatic clear_counters(input int p);
@@ -592,19 +623,11 @@ module nebo_vwr_tb;
     logic [31:0] value;
     longint low;
     longint high;
-    longint outside;
     sb.settle(1'b1);
     for (int k = 0; k < COUNTERS; k++) begin
       apb_read(counter_address(p, k), value);
       low = sb.count_min[p][k];
       high = sb.count_max[p][k];
-      if (k == CNT_PARITY || k == CNT_SCHEDULE) begin
-        outside = k == CNT_PARITY ? sb.outside_parity[p] : sb.outside_schedule[p];
-        if (sb.cycles_run[p] > 0) begin
-          low += outside * (sb.cycles_run[p] - 1);
-          high += outside * (sb.cycles_run[p] + 1);
-        end
-      end
       if (k >= CNT_HEADER && k <= CNT_SCHEDULE) begin
         if (low > 16'hFFFF) begin
           low = 16'hFFFF;
@@ -653,6 +676,7 @@ module nebo_vwr_tb;
   task automatic power_up(input int line_periods, input int pclk_periods, input int trc_periods);
     #0.02;
     line_rst_n = 1'b0;
+    sb.idle_from = cyc + TX_IDLE_AFTER_LINE_RESET;
     trc_rst_n = 1'b0;
     presetn = 1'b0;
     fork
@@ -660,8 +684,7 @@ module nebo_vwr_tb;
         #(line_periods * line_ns + 0.001);
         @(negedge clk_line);
         line_rst_n = 1'b1;
-        sb.release_cycle = cyc;
-        sb.release_known = 1'b1;
+        sb.line_released(cyc, 1'b0);
       end
       begin
         #(pclk_periods * pclk_ns + 0.001);
@@ -717,9 +740,10 @@ module nebo_vwr_tb;
       plan_clear(o);
       sources.delete();
       addresses.delete();
+      // outputs lag their slots by 0 to 6 indices, so that they do not all read one row
       for (int c = 1; c < 256; c++) begin
         sources.push_back((o + c) % PORTS);
-        addresses.push_back(c - 1);
+        addresses.push_back((c - 1 - 2 * (o % 4) + 255) % 255);
       end
       plan_frame(o, 1, 255, 0, sources, addresses);
       load_plan(o, 256);
@@ -835,14 +859,21 @@ module nebo_vwr_tb;
     int worst;
     o = 5;
     s = 9;
-    set_cycle_len(16);
+
+    // an L that does not divide the old one, written just after entry 0, so that the first design
+    // cycle of the new L can start at one time only
+    wait_entry(2);
+    set_cycle_len(24);
+    if (!sb.phase_known) begin
+      fail("bench: the change of L leaves more than one design-cycle phase");
+    end
     plan_clear(o);
     for (int k = 0; k < 15; k++) begin
       sources.push_back(s);
       addresses.push_back(8'h37);
     end
     plan_frame(o, 1, 15, 8'h40, sources, addresses);
-    load_plan(o, 16);
+    load_plan(o, 24);
     port_ctrl(s, 1'b1, 1'b0, 0, 0);
     line_cycles(SETTLE_CYCLES + 4);
     src.push_frame(s, 8'h37, 1);
@@ -855,6 +886,8 @@ module nebo_vwr_tb;
     tx_wait_stopped(o);
     rx_enable(s, 1'b0);
     rx_wait_stopped(s);
+    ctrl_refused(s, 1'b1, 1'b0, FILL_MAX + 1, 0);
+    ctrl_refused(o, 1'b0, 1'b1, 0, FILL_MAX + 1);
     port_ctrl(s, 1'b1, 1'b0, FILL_MAX, 0);
     port_ctrl(o, 1'b0, 1'b1, 0, FILL_MAX);
     wait_tx_running(o);
@@ -943,7 +976,10 @@ module nebo_vwr_tb;
     end
     line_cycles(SETTLE_CYCLES + 4);
     for (int o = 0; o < 4; o++) begin
-      port_ctrl(o, 1'b0, 1'b1, 0, o == 3 ? 2 : 0);
+      if (o == 3) begin
+        ctrl_refused(o, 1'b0, 1'b1, 0, FILL_MAX + 1);
+      end
+      port_ctrl(o, 1'b0, 1'b1, 0, o == 3 ? FILL_MAX : 0);
     end
     for (int o = 0; o < 4; o++) begin
       wait_tx_running(o);
@@ -1082,8 +1118,13 @@ module nebo_vwr_tb;
     tx_wait_stopped(o);
     check_counters(o);
 
-    // parity and schedule errors at L = 32
-    set_cycle_len(32);
+    // parity and schedule errors, with the enable and disable far from the error entries so that
+    // every count is exact, at an L that ends before the old one
+    wait_entry(2);
+    set_cycle_len(250);
+    if (!sb.phase_known) begin
+      fail("bench: the change of L leaves more than one design-cycle phase");
+    end
     o = 1;
     plan_clear(o);
     plan[o][1] = entry_word(1'b1, s, 8'h11, 8'h20, 1'b1, 1'b0, 4);
@@ -1105,15 +1146,30 @@ module nebo_vwr_tb;
       addresses.push_back(8'h30 + k);
     end
     plan_frame(o, 16, 8, 8'h50, sources, addresses);
-    load_plan(o, 32);
+    plan[o][30] = entry_word(1'b1, s, 8'h1D, 8'h60, 1'b1, 1'b1, 0);
+    load_plan(o, 250);
+    wait_entry(128);
     port_ctrl(o, 1'b0, 1'b1, 0, 0);
     wait_tx_running(o);
-    line_cycles(8 * 64);
+    line_cycles(8 * 500);
+    wait_entry(128);
     tx_enable(o, 1'b0);
     tx_wait_stopped(o);
     check_counters(o);
-    if (sb.count_min[o][CNT_PARITY] == 0 || sb.outside_parity[o] != 1 || sb.outside_schedule[o] != 1) begin
+    if (sb.count_min[o][CNT_PARITY] < 16 || sb.outside_parity[o] != 1 || sb.outside_schedule[o] != 2) begin
       fail("bench: the error schedule does not give the planned parity and schedule errors");
+    end
+    for (int k = CNT_PARITY; k <= CNT_SCHEDULE; k++) begin
+      if (sb.count_min[o][k] != sb.count_max[o][k]) begin
+        fail($sformatf("bench: %s of output %0d not exactly known", counter_name(k), o));
+      end
+    end
+  endtask
+
+  // waits for the cycle in which the given entry's first word is at the pins at fill 0
+  task automatic wait_entry(input int entry);
+    while (!sb.phase_known || sb.position(cyc + 1) != entry) begin
+      @(negedge clk_line);
     end
   endtask
 
@@ -1147,7 +1203,10 @@ module nebo_vwr_tb;
     end
     wait_rx_drained();
     for (int o = 0; o < 8; o++) begin
-      port_ctrl(o, ctrl_rx[o], 1'b1, ctrl_rx_fill[o], o == 1 ? FILL_MAX : (o == 6 ? 2 : 0));
+      if (o == 6) begin
+        ctrl_refused(o, ctrl_rx[o], 1'b1, ctrl_rx_fill[o], FILL_MAX + 1);
+      end
+      port_ctrl(o, ctrl_rx[o], 1'b1, ctrl_rx_fill[o], o == 1 || o == 6 ? FILL_MAX : 0);
     end
     for (int o = 0; o < 8; o++) begin
       wait_tx_running(o);
@@ -1169,6 +1228,132 @@ module nebo_vwr_tb;
     end
     if (sb.count_min[1][CNT_CONFLICT] == 0 || sb.count_min[2][CNT_CONFLICT] == 0 || sb.count_min[7][CNT_CONFLICT] == 0) begin
       fail("bench: the conflict schedule gives no certain conflicts");
+    end
+  endtask
+
+  // every port at once: reads at the visibility limit of each receiver's writes, errors on every link
+  // and in every schedule, then every output asking one bank for different slots
+  task automatic test_fabric();
+    int sources[$];
+    int addresses[$];
+    link_word_t words[$];
+    logic [31:0] header;
+    int last;
+    int source;
+    int bank;
+    int row;
+    int starts[$];
+    int sizes[$];
+
+    set_cycle_len(16);
+    for (int p = 0; p < PORTS; p++) begin
+      port_ctrl(p, 1'b1, 1'b0, 0, 0);
+    end
+    line_cycles(SETTLE_CYCLES + 4);
+
+    // slots 0 to 47 for the bank sweep, then a header, a CRC-16 and a frame-mark error on each link,
+    // then one-slot frames at 0x80 + p, five to seven words apart, so that each receive FIFO entry
+    // takes writes in both clk_half phases
+    for (int p = 0; p < PORTS; p++) begin
+      src.push_frame(p, 0, 48);
+      for (int k = 0; k < 8; k++) begin
+        src.push_frame(p, $urandom_range(8'hC0, 8'hFF), $urandom_range(1, 3));
+      end
+      header = header_word(8'h40 + p, 2) ^ (32'h1 << (p % 8));
+      src.frame_words(header, 2, words);
+      src.push_words(p, words);
+      src.frame_words(header_word(8'h50 + p, 2), 2, words);
+      last = words.size() - 1;
+      words[last].data = words[last].data ^ (32'h1 << p);
+      src.push_words(p, words);
+      src.frame_words(header_word(8'h60 + p, 3), 3, words);
+      words = words[0:4];
+      src.push_words(p, words);
+      src.stream(p, 8'h80 + p, 1, 0, 1, 8'h80 + p, 8'h80 + p);
+      src.stream_spread[p] = 2;
+    end
+
+    // output o reads source o + 5 in four frames of random first index, with a bad-parity entry inside
+    // a frame and one outside
+    for (int o = 0; o < PORTS; o++) begin
+      source = (o + 5) % PORTS;
+      plan_clear(o);
+      starts = {1, 5, 10, 13};
+      sizes = {3, 4, 2, 1};
+      foreach (starts[f]) begin
+        sources.delete();
+        addresses.delete();
+        for (int k = 0; k < sizes[f]; k++) begin
+          sources.push_back(source);
+          addresses.push_back(8'h80 + source);
+        end
+        plan_frame(o, starts[f], sizes[f], $urandom_range(0, 255), sources, addresses);
+      end
+      starts = {3, 7, 8};
+      plan[o][starts[o % 3]] = plan[o][starts[o % 3]] ^ 32'h0000_0100;
+      plan[o][15] = entry_word(1'b0, 0, 0, 0, 1'b0, 1'b0, 0) ^ 32'h0000_0001;
+      load_plan(o, 16);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      tx_enable(o, 1'b1);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      wait_tx_running(o);
+    end
+    line_cycles(8 * 32);
+    for (int o = 0; o < PORTS; o++) begin
+      tx_enable(o, 1'b0);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      tx_wait_stopped(o);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      src.stream_on[p] = 1'b0;
+    end
+    wait_rx_drained();
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      if (sb.count_min[p][CNT_HEADER] != 1 || sb.count_min[p][CNT_CRC] != 1 || sb.count_min[p][CNT_FRAME] != 1
+          || sb.count_min[p][CNT_PARITY] == 0) begin
+        fail($sformatf("bench: port %0d misses one of its planned errors", p));
+      end
+      clear_counters(p);
+    end
+
+    // bank b is read by every output at entry b + 1, at different rows in odd entries and in pairs
+    // of outputs in even entries
+    set_cycle_len(34);
+    for (int o = 0; o < PORTS; o++) begin
+      plan_clear(o);
+      sources.delete();
+      addresses.delete();
+      for (int c = 1; c <= 32; c++) begin
+        bank = c - 1;
+        row = ((c % 2 == 1 ? o : o % 8) + c) % 24;
+        sources.push_back(bank / 2);
+        addresses.push_back(2 * row + bank % 2);
+      end
+      plan_frame(o, 1, 32, 8'h20 * (o % 8), sources, addresses);
+      load_plan(o, 34);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      tx_enable(o, 1'b1);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      wait_tx_running(o);
+    end
+    line_cycles(4 * 68);
+    for (int o = 0; o < PORTS; o++) begin
+      tx_enable(o, 1'b0);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      tx_wait_stopped(o);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+    end
+    if (sb.count_min[15][CNT_CONFLICT] == 0 || sb.count_max[0][CNT_CONFLICT] != 0) begin
+      fail("bench: the bank sweep does not give the planned conflicts");
     end
   endtask
 
@@ -1217,14 +1402,23 @@ module nebo_vwr_tb;
     apb_expect(ADDR_CYCLE_LEN, 32'd8);
 
     // a stopped port takes an enable and a new fill in one write
-    apb_write(port_address(8, PORT_CTRL), ctrl_word(1'b1, 1'b0, 2, 3));
-    apb_expect(port_address(8, PORT_CTRL), ctrl_word(1'b1, 1'b0, 2, 3));
+    apb_write(port_address(8, PORT_CTRL), ctrl_word(1'b1, 1'b0, FILL_MAX, FILL_MAX));
+    apb_expect(port_address(8, PORT_CTRL), ctrl_word(1'b1, 1'b0, FILL_MAX, FILL_MAX));
     ctrl_rx[8] = 1'b1;
-    ctrl_rx_fill[8] = 2;
-    ctrl_tx_fill[8] = 3;
+    ctrl_rx_fill[8] = FILL_MAX;
+    ctrl_tx_fill[8] = FILL_MAX;
     sb.rx_mode[8] = PORT_RUN;
-    sb.rx_fill[8] = 2;
-    sb.tx_fill[8] = 3;
+    sb.rx_fill[8] = FILL_MAX;
+    sb.tx_fill[8] = FILL_MAX;
+
+    // every fill above DEPTH - 2 is refused with its enables, on a stopped and on a running side
+    for (int f = FILL_MAX + 1; f < 8; f++) begin
+      ctrl_refused(10, 1'b1, 1'b0, f, 0);
+      ctrl_refused(10, 1'b0, 1'b1, 0, f);
+      ctrl_refused(11 + f % 2, f % 2, 1'b0, f, f);
+      ctrl_refused(8, 1'b1, 1'b0, f, FILL_MAX);
+      ctrl_refused(8, 1'b1, 1'b0, FILL_MAX, f);
+    end
 
     // a running port refuses its schedule, L and fill changes
     port_ctrl(5, 1'b1, 1'b0, 0, 0);
@@ -1352,7 +1546,8 @@ module nebo_vwr_tb;
     src.stream(3, 8'h20, 3, 3, 0, 8'h20, 8'h29);
     line_cycles(3 * 16);
     port_ctrl(0, 1'b0, 1'b1, 0, 0);
-    port_ctrl(4, 1'b0, 1'b1, 0, 2);
+    ctrl_refused(4, 1'b0, 1'b1, 0, FILL_MAX + 2);
+    port_ctrl(4, 1'b0, 1'b1, 0, FILL_MAX);
     port_ctrl(7, 1'b0, 1'b1, 0, 0);
     wait_tx_running(0);
     wait_tx_running(4);
@@ -1395,25 +1590,12 @@ module nebo_vwr_tb;
       end
       #0.05;
       presetn = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (ctrl_rx[p]) begin
-          sb.rx_mode[p] = PORT_STOPPING;
-          rx_settle_mode[p] = PORT_OFF;
-          rx_settle_at[p] = cyc + 64;
-        end
-        if (ctrl_tx[p]) begin
-          sb.tx_mode[p] = PORT_STOPPING;
-        end
-      end
+      presetn_asserted();
       repeat (2) @(posedge pclk);
       @(negedge pclk);
       presetn = 1'b1;
-      apb_wait_allowed = APB_WAIT_AFTER_PRESETN;
-      for (int p = 0; p < PORTS; p++) begin
-        ctrl_rx[p] = 1'b0;
-        ctrl_tx[p] = 1'b0;
-      end
-      apb_expect(port_address(4, PORT_CTRL), ctrl_word(1'b0, 1'b0, 0, 2));
+      presetn_released();
+      apb_expect(port_address(4, PORT_CTRL), ctrl_word(1'b0, 1'b0, 0, FILL_MAX));
       apb_expect(ADDR_CYCLE_LEN, 32'd16);
       foreach (sb.tx_mode[p]) begin
         if (sb.tx_mode[p] != PORT_OFF) begin
@@ -1425,7 +1607,7 @@ module nebo_vwr_tb;
       port_ctrl(1, 1'b1, 1'b0, 0, 0);
       port_ctrl(3, 1'b1, 1'b0, 0, 0);
       port_ctrl(0, 1'b0, 1'b1, 0, 0);
-      port_ctrl(4, 1'b0, 1'b1, 0, 2);
+      port_ctrl(4, 1'b0, 1'b1, 0, FILL_MAX);
       port_ctrl(7, 1'b0, 1'b1, 0, 0);
       wait_tx_running(0);
       line_cycles(16);
@@ -1471,10 +1653,11 @@ module nebo_vwr_tb;
     end
     #(length_ns + 0.001);
     line_rst_n = 1'b1;
+    sb.line_released(cyc, near_rising_edge());
   endtask
 
-  task automatic presetn_pulse(input real length_ns);
-    presetn = 1'b0;
+  // presetn clears every enable while it is low, so every running side stops at its next frame boundary
+  function automatic void presetn_asserted();
     for (int p = 0; p < PORTS; p++) begin
       if (ctrl_rx[p]) begin
         sb.rx_mode[p] = PORT_STOPPING;
@@ -1483,13 +1666,29 @@ module nebo_vwr_tb;
       end
       if (ctrl_tx[p]) begin
         sb.tx_mode[p] = PORT_STOPPING;
+        sb.disable_low[p] = cyc;
+        sb.disable_high[p] = cyc + 1000;
+      end
+    end
+  endfunction
+
+  function automatic void presetn_released();
+    for (int p = 0; p < PORTS; p++) begin
+      if (ctrl_tx[p]) begin
+        sb.disable_high[p] = cyc;
       end
       ctrl_rx[p] = 1'b0;
       ctrl_tx[p] = 1'b0;
     end
+    apb_wait_allowed = APB_WAIT_AFTER_PRESETN;
+  endfunction
+
+  task automatic presetn_pulse(input real length_ns);
+    presetn = 1'b0;
+    presetn_asserted();
     #(length_ns + 0.001);
     presetn = 1'b1;
-    apb_wait_allowed = APB_WAIT_AFTER_PRESETN;
+    presetn_released();
   endtask
 
   int entries_to_check[$];
@@ -1503,6 +1702,9 @@ module nebo_vwr_tb;
     end
   endtask
 
+  // every output sends 15-slot frames from receiver 2, so that a reset finds every transmitter in a frame
+  bit resets_loaded = 1'b0;
+
   task automatic resets_traffic_setup();
     int sources[$];
     int addresses[$];
@@ -1510,18 +1712,40 @@ module nebo_vwr_tb;
     port_ctrl(2, 1'b1, 1'b0, 0, 0);
     line_cycles(SETTLE_CYCLES + 4);
     src.preload(2, 0, 48, 16);
-    plan_clear(0);
     for (int k = 0; k < 15; k++) begin
       sources.push_back(2);
       addresses.push_back(k < 8 ? k : 16 + k);
     end
-    plan_frame(0, 1, 15, 8'h55, sources, addresses);
-    load_plan(0, 16);
+    for (int o = 0; o < PORTS; o++) begin
+      plan_clear(o);
+      plan_frame(o, 1, 15, 8'h55 + o, sources, addresses);
+      if (!resets_loaded) begin
+        load_plan(o, 16);
+      end
+    end
+    resets_loaded = 1'b1;
     wait_rx_drained();
     src.stream(2, 16, 4, 4, 3, 16, 28);
-    port_ctrl(0, 1'b0, 1'b1, 0, 0);
-    wait_tx_running(0);
+    for (int o = 0; o < PORTS; o++) begin
+      port_ctrl(o, 1'b0, 1'b1, 0, 0);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      wait_tx_running(o);
+    end
     line_cycles(100 + $urandom_range(0, 40));
+  endtask
+
+  task automatic stop_outputs();
+    for (int o = 0; o < PORTS; o++) begin
+      if (ctrl_tx[o]) begin
+        tx_enable(o, 1'b0);
+      end
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      if (sb.tx_mode[o] != PORT_OFF) begin
+        tx_wait_stopped(o);
+      end
+    end
   endtask
 
   task automatic test_resets();
@@ -1545,6 +1769,28 @@ module nebo_vwr_tb;
     for (int k = 0; k < COUNTERS; k++) begin
       apb_expect(counter_address(15, k), 32'h0);
     end
+
+    // in a long line reset every access but ID ends with pslverr, reads zero and changes nothing
+    write_entry(12, 5, 32'h1357_9BDF);
+    fork
+      line_reset_pulse(900.0);
+      begin
+        line_cycles(13);
+        apb_write(port_address(3, PORT_CTRL), ctrl_word(1'b1, 1'b1, 0, 0), 1'b1);
+        apb_write(entry_address(12, 5), 32'h0, 1'b1);
+        apb_write(ADDR_CYCLE_LEN, 32'd8, 1'b1);
+        apb_read(ADDR_CYCLE_LEN, data, 1'b1);
+        apb_read(ADDR_STATUS, data, 1'b1);
+        apb_read(entry_address(12, 5), data, 1'b1);
+        apb_read(counter_address(3, CNT_TX_FRAMES), data, 1'b1);
+        apb_read(port_address(3, PORT_STATUS), data, 1'b1);
+        apb_expect(ADDR_ID, BLOCK_ID);
+      end
+    join
+    wait_ready();
+    apb_expect(port_address(3, PORT_CTRL), 32'h0);
+    apb_expect(entry_address(12, 5), 32'h1357_9BDF);
+    apb_expect(ADDR_CYCLE_LEN, 32'd256);
 
     // line reset alone in traffic, a schedule write in the first pclk cycle after it
     resets_traffic_setup();
@@ -1605,12 +1851,13 @@ module nebo_vwr_tb;
     apb_expect(ADDR_CYCLE_LEN, 32'd16);
     apb_expect(port_address(0, PORT_CTRL), 32'h0);
     apb_expect(port_address(2, PORT_CTRL), 32'h0);
-    tx_wait_stopped(0);
+    stop_outputs();
     rx_wait_stopped(2);
     src.stream_on[2] = 1'b0;
     wait_rx_drained();
-    check_counters(0);
-    check_counters(2);
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+    end
     port_ctrl(2, 1'b1, 1'b0, 0, 0);
     port_ctrl(0, 1'b0, 1'b1, 0, 0);
     wait_tx_running(0);
@@ -1731,6 +1978,7 @@ module nebo_vwr_tb;
       "errors": test_errors();
       "conflicts": test_conflicts();
       "schedule": test_schedule();
+      "fabric": test_fabric();
       "enables": test_enables();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));

@@ -9,9 +9,15 @@ package vwr_tb_pkg;
   localparam int VISIBLE_AFTER = 15;
   localparam int FIRST_ENTRY_CYCLE = 18;
   localparam int RESET_SEQUENCE = 41;
+  localparam int TX_IDLE_AFTER_LINE_RESET = 5;
   localparam int LINE_GBPS = 48;
   localparam int HISTORY_KEEP = 32;
   localparam int MESSAGE_LIMIT = 40;
+
+  // bounds, in line cycles of the fill-0 pin timeline, on where an enable or disable written over APB
+  // can first act: after the access starts and before the pipeline has passed its answer
+  localparam int ACT_EARLIEST = 10;
+  localparam int ACT_LATEST = 40;
 
   // counter numbers, in register order from RX_SLOTS
   localparam int CNT_RX_SLOTS = 0;
@@ -103,6 +109,8 @@ package vwr_tb_pkg;
     int stream_count[PORTS];
     int stream_step[PORTS];
     int stream_gap[PORTS];
+    int stream_spread[PORTS];
+    int stream_frames[PORTS];
     int stream_low[PORTS];
     int stream_high[PORTS];
 
@@ -113,6 +121,8 @@ package vwr_tb_pkg;
         stream_count[p] = 1;
         stream_step[p] = 0;
         stream_gap[p] = 0;
+        stream_spread[p] = 0;
+        stream_frames[p] = 0;
         stream_low[p] = 0;
         stream_high[p] = 255;
       end
@@ -199,7 +209,8 @@ package vwr_tb_pkg;
       link_word_t w;
       if (stream_on[p] && queue[p].size() < 2 * stream_count[p] + 2 + stream_gap[p] + 8) begin
         push_frame(p, stream_first[p], stream_count[p]);
-        push_idle(p, stream_gap[p]);
+        push_idle(p, stream_gap[p] + stream_frames[p] % (stream_spread[p] + 1));
+        stream_frames[p]++;
         stream_first[p] = (stream_first[p] + stream_step[p]) % 256;
         if (stream_first[p] > stream_high[p] || stream_first[p] < stream_low[p]) begin
           stream_first[p] = stream_low[p];
@@ -251,8 +262,7 @@ package vwr_tb_pkg;
     // design-cycle phase: the line cycle, modulo 2L, of entry 0's first word at fill 0
     longint phase;
     bit phase_known;
-    longint release_cycle;
-    bit release_known;
+    longint phase_options[$];
 
     // running design cycle of each output
     entry_role_e role[PORTS][256];
@@ -261,6 +271,14 @@ package vwr_tb_pkg;
     int outside_parity[PORTS];
     int outside_schedule[PORTS];
     bit table_ok[PORTS];
+
+    // transmit runs: the cycles of the enabling and disabling writes, the frames sent since
+    longint enable_low[PORTS];
+    longint enable_high[PORTS];
+    longint disable_low[PORTS];
+    longint disable_high[PORTS];
+    int run_frames[PORTS];
+    longint last_end[PORTS];
 
     // receive model
     port_mode_e rx_mode[PORTS];
@@ -276,13 +294,11 @@ package vwr_tb_pkg;
     // counter expectations since the last clear
     longint count_min[PORTS][COUNTERS];
     longint count_max[PORTS][COUNTERS];
-    longint cycles_run[PORTS];
 
     // transmit monitor
     port_mode_e tx_mode[PORTS];
     bit tx_finished[PORTS];
-    longint start_after[PORTS];
-    int grace[PORTS];
+    longint idle_from;
     int mon_state[PORTS];
     int mon_expect[PORTS];
     int mon_start[PORTS];
@@ -319,8 +335,7 @@ package vwr_tb_pkg;
       cycle_len = 256;
       phase = 0;
       phase_known = 0;
-      release_cycle = 0;
-      release_known = 0;
+      idle_from = 0;
       monitor_on = 0;
       window_on = 0;
       window_start = 0;
@@ -355,8 +370,12 @@ package vwr_tb_pkg;
         rx_maybe[p] = 0;
         tx_mode[p] = PORT_OFF;
         tx_finished[p] = 0;
-        start_after[p] = -1;
-        grace[p] = 0;
+        enable_low[p] = 0;
+        enable_high[p] = 0;
+        disable_low[p] = 0;
+        disable_high[p] = 0;
+        run_frames[p] = 0;
+        last_end[p] = 0;
         mon_state[p] = 0;
         mon_expect[p] = 0;
         mon_start[p] = 0;
@@ -365,7 +384,6 @@ package vwr_tb_pkg;
         next_header[p] = 0;
         next_known[p] = 0;
         frames_port[p] = 0;
-        cycles_run[p] = 0;
         for (int k = 0; k < COUNTERS; k++) begin
           count_min[p][k] = 0;
           count_max[p][k] = 0;
@@ -391,7 +409,6 @@ package vwr_tb_pkg;
         count_min[p][k] = 0;
         count_max[p][k] = 0;
       end
-      cycles_run[p] = 0;
     endfunction
 
     // schedule image
@@ -402,12 +419,55 @@ package vwr_tb_pkg;
       table_ok[o] = 0;
     endfunction
 
-    function void set_cycle_len(input int length);
+    // the phase becomes known once a single option is left
+    function void set_phase_options(input longint options[$]);
+      phase_options.delete();
+      foreach (options[i]) begin
+        bit seen;
+        seen = 0;
+        foreach (phase_options[j]) begin
+          if (phase_options[j] == options[i]) begin
+            seen = 1;
+          end
+        end
+        if (!seen) begin
+          phase_options.push_back(options[i]);
+        end
+      end
+      phase_known = phase_options.size() == 1;
+      if (phase_known) begin
+        phase = phase_options[0];
+      end
+    endfunction
+
+    // A new L takes effect when the position next returns to 0 under the old L. The write acts
+    // between the cycles low and high, so the first entry 0 of the new L is at the pins at one of
+    // the old entry-0 times from low to one old design cycle after high.
+    function void set_cycle_len(input int length, input longint low, input longint high);
+      longint options[$];
+      longint t;
+      if (phase_known) begin
+        t = low + wrap(phase - low, 2 * cycle_len);
+        while (t <= high + 2 * cycle_len + FIRST_ENTRY_CYCLE + 8) begin
+          options.push_back(wrap(t, 2 * length));
+          t += 2 * cycle_len;
+        end
+      end
       cycle_len = length;
-      phase_known = 0;
+      set_phase_options(options);
       for (int o = 0; o < PORTS; o++) begin
         table_ok[o] = 0;
       end
+    endfunction
+
+    // entry 0 of the first design cycle is at the pins FIRST_ENTRY_CYCLE cycles after the release edge,
+    // which is RESET_SEQUENCE rising edges after the release is taken
+    function void line_released(input longint cycle, input bit near_edge);
+      longint options[$];
+      for (int d = near_edge ? -1 : 0; d <= (near_edge ? 1 : 0); d++) begin
+        options.push_back(wrap(cycle + d + RESET_SEQUENCE + FIRST_ENTRY_CYCLE, 2 * cycle_len));
+      end
+      set_phase_options(options);
     endfunction
 
     // walks one design cycle of output o by the frame rules of the schedule
@@ -445,18 +505,14 @@ package vwr_tb_pkg;
           outside_parity[o]++;
         end else if (!entry[ENTRY_VALID]) begin
           role[o][c] = ROLE_FREE;
-        end else if (entry[ENTRY_START] && previous_open) begin
+        end else if (entry[ENTRY_START] && previous_open && entry[ENTRY_COUNT_HI:ENTRY_COUNT_LO] != 0) begin
           count = entry[ENTRY_COUNT_HI:ENTRY_COUNT_LO];
-          if (count == 0) begin
-            fail($sformatf("bench: output %0d entry %0d opens a frame of 0 slots", o, c));
-            count = 1;
-          end
           if (c + count > cycle_len) begin
             fail($sformatf("bench: output %0d frame at entry %0d wraps the design cycle", o, c));
           end
           role[o][c] = ROLE_START;
           frame_count[o][c] = count;
-            left = count - 1;
+          left = count - 1;
           in_frame = left > 0;
           starts.push_back(c);
         end else if (entry[ENTRY_START]) begin
@@ -491,6 +547,113 @@ package vwr_tb_pkg;
           build_table(o);
         end
       end
+    endfunction
+
+    // position of the entry whose first word is at the pins at t (fill 0), or -1 between entries
+    function int position(input longint t);
+      if (wrap(t - phase, 2) != 0) begin
+        return -1;
+      end
+      return int'(wrap(t - phase, 2 * cycle_len) / 2);
+    endfunction
+
+    // Walks the entries of output o that a transmitter outside a frame uses from pin time first
+    // up to last, by the frame rules of the schedule, and returns the time of the entry that opens
+    // a frame, or -1. The first entry after a start (fresh) opens nothing and counts nothing.
+    // Errors of entries before split are certain, the others may or may not be counted.
+    function longint outside_walk(input int o, input longint first, input longint last, input bit fresh,
+                                  input longint split, ref int parity[2], ref int schedule_errors[2]);
+      bit previous_free;
+      logic [31:0] entry;
+      int late;
+      previous_free = 0;
+      parity = '{0, 0};
+      schedule_errors = '{0, 0};
+      for (longint t = first; t <= last; t += 2) begin
+        entry = schedule[o][position(t)];
+        late = t >= split;
+        if (fresh && t == first) begin
+          previous_free = !entry[ENTRY_VALID] || !parity_ok(entry);
+        end else if (!parity_ok(entry)) begin
+          parity[late]++;
+          previous_free = 1;
+        end else if (!entry[ENTRY_VALID]) begin
+          previous_free = 1;
+        end else if (entry[ENTRY_START] && previous_free && entry[ENTRY_COUNT_HI:ENTRY_COUNT_LO] != 0) begin
+          return t;
+        end else begin
+          if (entry[ENTRY_START]) begin
+            schedule_errors[late]++;
+          end
+          previous_free = 0;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Errors of the entries used outside frames before a frame that opens at pin time t. Before the
+    // first frame of a run the first entry used is known only to lie in the enable's window, so
+    // every start in that window whose walk opens this frame is taken.
+    function bit frame_opened(input int o, input longint t);
+      int parity[2];
+      int schedule_errors[2];
+      int low[2];
+      int high[2];
+      int options;
+      longint first;
+      if (run_frames[o] > 0) begin
+        if (outside_walk(o, last_end[o] + 2, t, 0, t + 2, parity, schedule_errors) != t) begin
+          fail($sformatf("output %0d: frame at entry %0d, but the schedule opens another frame first", o, position(t)));
+          return 0;
+        end
+        count_add(o, CNT_PARITY, parity[0], 0);
+        count_add(o, CNT_SCHEDULE, schedule_errors[0], 0);
+        return 1;
+      end
+      options = 0;
+      low = '{1 << 30, 1 << 30};
+      high = '{0, 0};
+      first = enable_low[o] + ACT_EARLIEST;
+      first += wrap(phase - first, 2);
+      for (longint s = first; s <= enable_high[o] + ACT_LATEST && s < t; s += 2) begin
+        if (outside_walk(o, s, t, 1, t + 2, parity, schedule_errors) == t) begin
+          options++;
+          low[0] = parity[0] < low[0] ? parity[0] : low[0];
+          high[0] = parity[0] > high[0] ? parity[0] : high[0];
+          low[1] = schedule_errors[0] < low[1] ? schedule_errors[0] : low[1];
+          high[1] = schedule_errors[0] > high[1] ? schedule_errors[0] : high[1];
+        end
+      end
+      if (options == 0) begin
+        fail($sformatf("output %0d: first frame after the enable at entry %0d (cycle %0d), not at the first usable frame start after the enable at cycles %0d to %0d",
+                       o, position(t), t, enable_low[o], enable_high[o]));
+        return 0;
+      end
+      count_add(o, CNT_PARITY, low[0], high[0] - low[0]);
+      count_add(o, CNT_SCHEDULE, low[1], high[1] - low[1]);
+      return 1;
+    endfunction
+
+    // errors of the entries used outside frames between the last frame of a run and its stop
+    function void run_stopped(input int o);
+      int parity[2];
+      int schedule_errors[2];
+      longint first;
+      longint last;
+      if (run_frames[o] > 0) begin
+        first = last_end[o] + 2;
+      end else begin
+        first = enable_low[o] + ACT_EARLIEST;
+        first += wrap(phase - first, 2);
+      end
+      last = disable_high[o] + ACT_LATEST;
+      if (phase_known && last >= first) begin
+        void'(outside_walk(o, first, last, 0, run_frames[o] > 0 ? disable_low[o] + ACT_EARLIEST : first, parity,
+                           schedule_errors));
+        count_add(o, CNT_PARITY, parity[0], parity[1]);
+        count_add(o, CNT_SCHEDULE, schedule_errors[0], schedule_errors[1]);
+      end
+      run_frames[o] = 0;
     endfunction
 
     // receive model, one call per port and line cycle
@@ -575,14 +738,15 @@ package vwr_tb_pkg;
         tx_finished[p] = 0;
         rx_fill[p] = 0;
         tx_fill[p] = 0;
-        grace[p] = 4;
         mon_state[p] = 0;
         next_known[p] = 0;
+        run_frames[p] = 0;
         counters_cleared(p);
       end
+      idle_from = asserted + TX_IDLE_AFTER_LINE_RESET;
       cycle_len = 256;
       phase_known = 0;
-      release_known = 0;
+      phase_options.delete();
       for (int o = 0; o < PORTS; o++) begin
         table_ok[o] = 0;
       end
@@ -790,9 +954,6 @@ package vwr_tb_pkg;
       count_add(o, CNT_PARITY, parity_errors, 0);
       count_add(o, CNT_SCHEDULE, schedule_errors, 0);
       count_add(o, CNT_CONFLICT, conflicts_sure, conflicts_maybe);
-      if (f.start == next_start[o][cycle_len - 1] % cycle_len) begin
-        cycles_run[o]++;
-      end
       if (match) begin
         frames_matched++;
         if (window_on) begin
@@ -863,10 +1024,20 @@ package vwr_tb_pkg;
         phase = wrap(relative - 2 * found, 2 * cycle_len);
         phase_known = 1;
         $display("design-cycle phase %0d (L = %0d) from output %0d at cycle %0d", phase, cycle_len, o, now);
-        if (release_known && phase != wrap(release_cycle + RESET_SEQUENCE + FIRST_ENTRY_CYCLE, 2 * cycle_len)) begin
-          fail($sformatf("design-cycle phase %0d, expected %0d from the line reset release at cycle %0d", phase,
-                         wrap(release_cycle + RESET_SEQUENCE + FIRST_ENTRY_CYCLE, 2 * cycle_len), release_cycle));
+        if (phase_options.size() > 0) begin
+          hits = 0;
+          foreach (phase_options[i]) begin
+            if (phase_options[i] == phase) begin
+              hits++;
+            end
+          end
+          if (hits == 0) begin
+            fail($sformatf("design-cycle phase %0d (L = %0d), expected one of %p from the last release or change of L",
+                           phase, cycle_len, phase_options));
+          end
         end
+        phase_options.delete();
+        phase_options.push_back(phase);
       end
       if (wrap(relative - phase, 2) != 0) begin
         fail($sformatf("output %0d: header %h in the wrong line phase", o, word));
@@ -879,6 +1050,12 @@ package vwr_tb_pkg;
         mon_state[o] = 3;
         return;
       end
+      if (!frame_opened(o, relative)) begin
+        mon_state[o] = 3;
+        return;
+      end
+      run_frames[o]++;
+      last_end[o] = relative + 2 * (count - 1);
       mon_start[o] = c;
       span_first[o].push_back(relative);
       span_last[o].push_back(relative + 2 * (count - 1));
@@ -897,23 +1074,12 @@ package vwr_tb_pkg;
       if (!monitor_on) begin
         return;
       end
-      if (grace[o] > 0) begin
-        grace[o]--;
+      if (now < idle_from) begin
         mon_state[o] = 0;
         return;
       end
       case (mon_state[o])
         0: begin
-          if (tx_mode[o] == PORT_STARTING && start_after[o] >= 0 && now >= start_after[o] && mark !== 1'b1 && phase_known) begin
-            longint relative;
-            int c;
-            relative = now + 1 - 2 * tx_fill[o];
-            c = int'(wrap(relative - phase, 2 * cycle_len) / 2);
-            if (wrap(relative - phase, 2) == 0 && table_ok[o] && role[o][c] == ROLE_START) begin
-              fail($sformatf("output %0d: no frame at the usable frame start of entry %0d after its enable", o, c));
-              start_after[o] = -1;
-            end
-          end
           if (next_known[o] && now == next_header[o] && mark !== 1'b1) begin
             next_known[o] = 0;
             if (tx_mode[o] == PORT_RUN) begin
