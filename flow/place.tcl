@@ -12,6 +12,9 @@ global_placement -timing_driven -routability_driven -density $density
 # scan chains by location
 stitch_scan_chains $results/scan_chains.txt
 
+# a buffer on every data port, so that no port drives or loads logic directly
+buffer_ports -inputs -outputs
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

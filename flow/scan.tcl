@@ -204,9 +204,9 @@ proc stitch_scan_chains {chain_file} {
             set port [$block findBTerm "scan_out\[$index\]"]
             set old [$port getNet]
             $port disconnect
-            set tail [odb::dbNet_create $block "scan_out_tail\[$index\]"]
+            set tail [odb::dbNet_create $block "scan_out_tail_$index"]
             $port connect $tail
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer\[$index\]"]
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
             [$buffer findITerm A] connect $previous
             [$buffer findITerm Y] connect $tail
             set box [[$block findInst [lindex $chain end]] getBBox]
