@@ -1273,8 +1273,8 @@ module nebo_vwr_tb;
       src.stream_spread[p] = 2;
     end
 
-    // output o reads source o + 5 in four frames of random first index, with a bad-parity entry inside
-    // a frame and one outside
+    // output o reads source o + 5 in four frames of random first index, with a bad-parity entry, a free
+    // entry and a wrong frame-end bit inside frames, and a bad-parity entry outside
     for (int o = 0; o < PORTS; o++) begin
       source = (o + 5) % PORTS;
       plan_clear(o);
@@ -1291,6 +1291,9 @@ module nebo_vwr_tb;
       end
       starts = {3, 7, 8};
       plan[o][starts[o % 3]] = plan[o][starts[o % 3]] ^ 32'h0000_0100;
+      starts = {6, 2, 7};
+      plan[o][starts[o % 3]] = entry_word(1'b0, source, 8'h80 + source, 0, 1'b0, 1'b0, 0);
+      plan[o][10] = plan[o][10] ^ 32'h0000_0201;
       plan[o][15] = entry_word(1'b0, 0, 0, 0, 1'b0, 1'b0, 0) ^ 32'h0000_0001;
       load_plan(o, 16);
     end
@@ -1354,6 +1357,29 @@ module nebo_vwr_tb;
     end
     if (sb.count_min[15][CNT_CONFLICT] == 0 || sb.count_max[0][CNT_CONFLICT] != 0) begin
       fail("bench: the bank sweep does not give the planned conflicts");
+    end
+
+    // every receiver disabled in a long frame finishes it, CRC check included
+    for (int p = 0; p < PORTS; p++) begin
+      clear_counters(p);
+      src.frame_words(header_word(8'hC0, 120), 120, words);
+      if (p % 2 == 1) begin
+        last = words.size() - 1;
+        words[last].data = words[last].data ^ 32'h0000_8000;
+      end
+      src.push_words(p, words);
+      line_cycles(12);
+      rx_enable(p, 1'b0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      rx_wait_stopped(p);
+    end
+    wait_rx_drained();
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      if (sb.count_min[p][CNT_RX_SLOTS] != 120 || sb.count_min[p][CNT_CRC] != p % 2) begin
+        fail($sformatf("bench: receiver %0d was not disabled inside its last frame", p));
+      end
     end
   endtask
 
