@@ -309,7 +309,8 @@ Reset          Minimum length   Effect
 ``line_rst_n`` 4 clk_line       The line, half and quarter logic is reset. Every
                                 enable and fill is cleared, L returns to 256,
                                 counters clear. Transmitters send idle words
-                                and receivers ignore their pins. The slot
+                                from the fifth rising clk_line edge after the
+                                assertion, and receivers ignore their pins. The slot
                                 buffers and schedules keep their contents.
                                 After release the line group stays in reset
                                 for the reset sequence of 41 clk_line cycles
