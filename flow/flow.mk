@@ -8,8 +8,9 @@ SDC_FILE := constraints/$(DESIGN).sdc
 RTL_FILES := rtl/vwr_pkg.sv $(filter-out rtl/vwr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
-# core outline in um, computed from the netlist until it is frozen
-CORE_SIZE ?=
+# core outline in um, frozen at RTL freeze: the outline that 56% utilization
+# at 1.4:1 gives from the frozen netlist (94,621 cells); empty computes it anew
+CORE_SIZE ?= 266.490 190.350
 
 export PLATFORM_DIR SDC_FILE NETLIST THREADS CORE_SIZE
 export RESULTS_DIR := $(BUILD_DIR)
@@ -34,12 +35,12 @@ final: $(BUILD_DIR)/$(DESIGN).gds
 define input_sum
 $(SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | md5sum > $$@.new
+	@(cat $(2); echo "$(3)") | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call input_sum,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl))
-$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl))
+$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl,$(CORE_SIZE)))
 $(eval $(call input_sum,pdn,$(FLOW_COMMON) flow/pdn.tcl))
 $(eval $(call input_sum,place,$(FLOW_COMMON) flow/place.tcl))
 $(eval $(call input_sum,cts,$(FLOW_COMMON) flow/cts.tcl))
