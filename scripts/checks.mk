@@ -32,11 +32,11 @@ check-floorplan-routed:
 
 # clock trees and crossings, on sign-off's parasitics
 clock-report:
-	TIMING_DEF=$(ROUTED_DEF) TIMING_LOG=$(CHECKS_DIR)/clock_report.log openroad -no_init -exit scripts/clock_report.tcl
+	TIMING_DEF=$(ROUTED_DEF) TIMING_LOG=$(CHECKS_DIR)/clock_report.log $(timing_run) scripts/clock_report.tcl
 
 crossing-report:
 	TIMING_DEF=$(ROUTED_DEF) TIMING_REPORT=$(CHECKS_DIR)/crossing_report.rst \
-	    openroad -no_init -exit scripts/crossing_report.tcl
+	    $(timing_run) scripts/crossing_report.tcl
 
 slvt-share:
 	$(PYTHON_EXE) scripts/slvt_share.py $(ROUTED_DEF)
@@ -61,9 +61,9 @@ check-floorplan-self-test:
 
 timing-reports-self-test:
 	mkdir -p $(CHECKS_DIR)
-	$(TIMING_CASE) TIMING_LOG=$(CHECKS_DIR)/clock_case.log openroad -no_init -exit scripts/clock_report.tcl; \
+	$(TIMING_CASE) TIMING_LOG=$(CHECKS_DIR)/clock_case.log $(timing_run) scripts/clock_report.tcl; \
 	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the clock report"
-	$(TIMING_CASE) TIMING_REPORT=$(CHECKS_DIR)/crossing_case.rst openroad -no_init -exit scripts/crossing_report.tcl; \
+	$(TIMING_CASE) TIMING_REPORT=$(CHECKS_DIR)/crossing_case.rst $(timing_run) scripts/crossing_report.tcl; \
 	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the crossing report"
 
 slvt-share-self-test:

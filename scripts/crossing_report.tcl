@@ -106,8 +106,16 @@ foreach pair $pairs {
   set result -
   if {$ratio} {
     set spread 0.0
+    set worst_pair ""
+    set gate_ends 0
     dict for {endpoint capture_pin} $endpoints {
       if {$capture_pin eq ""} {
+        continue
+      }
+      # A clock gate's enable is no flop pair: the gate sits above the
+      # subtree that it drives, by design, and its check is in the slacks.
+      if {![get_property [get_pins $capture_pin] is_register_clock]} {
+        incr gate_ends
         continue
       }
       set capture_arrival [picoseconds [clock_arrival [get_pins $capture_pin]]]
@@ -117,8 +125,16 @@ foreach pair $pairs {
         }
         incr flop_pairs
         set difference [expr {abs($capture_arrival - [picoseconds [clock_arrival $start]])}]
+        if {$difference > $spread} {
+          set worst_pair "[get_full_name $start] to $capture_pin"
+        }
         set spread [expr {max($spread, $difference)}]
       }
+    }
+    puts "$corner $launch to $capture: worst spread $spread ps, $worst_pair;\
+      $gate_ends clock-gate enable ends left out of the spread"
+    if {$flop_pairs == 0 && [dict size $endpoints] > $gate_ends} {
+      give_up "$launch to $capture: [dict size $endpoints] ends but no flop pair was read"
     }
     set limit $spread_limit
     set result [expr {$spread > $spread_limit ? "MISSED" : "met"}]
