@@ -44,7 +44,7 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +pclk_ns=4",
+      "+test=workload",
       "+test=latency",
       "+test=frames",
       "+test=errors",
