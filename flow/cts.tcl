@@ -4,6 +4,10 @@ open_stage 4_place
 set_dont_use $repair_dont_use
 free_hold_buffers
 set block [ord::get_db_block]
+# The clock gates are dont_touch from the floorplan on, so that repair
+# leaves them alone; the tree builder may place them among their registers.
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+unset_dont_touch $clock_gates
 
 # tree of SLVT buffers from clock_gen
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -13,6 +17,90 @@ clock_tree_synthesis \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
     -max_skew 40
+set_dont_touch $clock_gates
+puts "cts: [llength [get_cells -filter {ref_name =~ ICG*} *]] clock gates after the tree"
+
+# clock generator fed straight from the trunk
+# The tree builder puts leaf buffers between the trunk from the clk_line
+# pin and the matched delay and divider flops, and the divided branch
+# passes one more than the line branch. Removing them takes their delay off
+# every tree and matches the branches at the clock muxes.
+proc feed_buffers {targets} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm clk_line] getNet]
+    set found {}
+    foreach target $targets {
+        set iterm [$block findITerm $target]
+        if {$iterm eq "NULL"} {
+            error "feed_buffers: no pin $target"
+        }
+        set net [$iterm getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                break
+            }
+            set input ""
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} {
+                    set input [$term getNet]
+                }
+            }
+            if {$input eq "" || $input eq "NULL" || $input eq $port_net} {
+                break
+            }
+            lappend found [$inst getName]
+            set net $input
+        }
+    }
+    return [lsort -unique $found]
+}
+set feed [feed_buffers {clocks.u_line_delay_0/A clocks.u_half_flop/CLK}]
+if {[llength $feed] == 0 || [llength $feed] > 4} {
+    error "cts: expected one to four feed buffers of the clock generator, found [llength $feed]: $feed"
+}
+# remove_buffers refuses buffers next to dont_touch cells, so by odb
+set block [ord::get_db_block]
+foreach name $feed {
+    set inst [$block findInst $name]
+    set input ""
+    set output ""
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            set input [$term getNet]
+        } elseif {[$term isOutputSignal]} {
+            set output [$term getNet]
+        }
+    }
+    foreach load [$output getITerms] {
+        set owner [$load getInst]
+        if {$owner ne $inst} {
+            # the generator's cells are dont_touch; held again at once
+            set held [$owner isDoNotTouch]
+            $owner setDoNotTouch 0
+            $load disconnect
+            $load connect $input
+            $owner setDoNotTouch $held
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+foreach name $feed {
+    if {[$block findInst $name] ne "NULL"} {
+        error "cts: feed buffer $name is still there"
+    }
+}
+puts "cts: removed [llength $feed] feed buffers of the clock generator: $feed"
+
+# the branches behind the generator now start together: even the trees
+# out again, by skew alone, before the macros and timing repair
+repair_clock_tree -no_timing
+puts "cts: tree evened out"
 
 # mean of the early and late rising arrival at a pin, slow corner
 proc rise_arrival {pin} {
