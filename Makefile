@@ -44,5 +44,7 @@ ci-function:
 
 ci-layout: route
 	$(MAKE) early check-floorplan eqcheck
-	signoff run $(CONFIG) --only sdc,constrained,exceptions,routing,slack --out build/ci/layout -j $(JOBS) \
+	signoff run $(CONFIG) --only sdc,constrained,exceptions,routing,slack,parasitics --out build/ci/layout -j $(JOBS) \
 	    -D layout=$(BUILD_DIR)/6_route.def
+	TIMING_SPEF_SS=build/ci/layout/parasitics/SS.spef TIMING_SPEF_FF=build/ci/layout/parasitics/FF.spef \
+	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_route.def
