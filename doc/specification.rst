@@ -187,9 +187,14 @@ the 60 ps spread its path may take 587 ps at SS. The same spread and the 8 ps
 hold uncertainty must be covered by the shortest crossing path at FF.
 
 The macros' views are typical only, and their 50 ps hold on every input holds
-at every corner. The macro clock pins are therefore tapped about 30 ps early,
-inside the skew limit, and the hold buffers that remain are counted in the
-placed cells and given room in the pin channels.
+at every corner. The plan taps the macro clock pins about 30 ps early, inside
+the skew limit. The flow hangs each one level up the tree, behind a buffer of
+its own. Before the clock generator's feed buffers were removed, the clock-tree
+step's estimate put the macros 21 to 26 ps ahead of the registers of their
+old leaf; in the layout that was signed off (run signoff-3) it puts them 12 to
+13 ps after them, so the early tap is not reached and hold repair covers the
+macros' inputs instead. This is an open item. The hold buffers are counted in
+the placed cells and given room in the pin channels.
 
 Clock gates are coarse, one for each port's line logic and one for its half
 logic, so a stopped port stops its clocks without changing tree balance. The
@@ -324,25 +329,25 @@ Floorplan
 ---------
 
 The macros take 14,767 um2: 32 slot-buffer macros of 8.36 x 33.6 um
-(8,989 um2) and 16 schedule macros of 16.72 x 21.6 um (5,778 um2). With about
-16,000 um2 of cells, 56% utilization needs a core of 54,946 um2, which is
-277.4 x 198.1 um at 1.4:1. On the kit's 0.054 x 0.27 um site the core is
-5,140 sites by 734 rows, 277.56 x 198.18 um (55,007 um2, 55.9%). A margin of
-2.16 um gives a die of 281.88 x 202.50 um. The outline is frozen at RTL
-freeze.
+(8,989 um2) and 16 schedule macros of 16.72 x 21.6 um (5,778 um2). The frozen
+netlist has 13,606 um2 of cells, so 56% utilization needs a core of
+50,664 um2, which is 266.5 x 190.4 um at 1.4:1. On the kit's 0.054 x 0.27 um
+site the core is 4,935 sites by 705 rows, 266.49 x 190.35 um (50,726 um2,
+55.9%). A margin of 2.16 um gives a die of 270.81 x 194.67 um. This outline
+was frozen at RTL freeze (``CORE_SIZE`` in the flow's make include).
 
 ================ ======================= ==============================================
 Region           Place                   Contents
 ================ ======================= ==============================================
 port bands       along the west and east receivers, transmitters and both FIFOs of each
-                 edges, 39.9 um wide     port, port 0 at the north end of the west band
+                 edges, 33.1 um wide     port, port 0 at the north end of the west band
                                          and port 15 at the south end of the east band
 macro rows       along the north and     16 slot-buffer macros in each row, ports 0 to
                  south edges, between    3 (west half) and 8 to 11 (east half) in the
                  the port bands, 33.6 um north row, ports 4 to 7 and 12 to 15 in the
                  tall                    south row
 centre band      between the rows,       schedule macros, ``read_xbar`` and
-                 130.98 um tall          ``data_xbar`` at the centre, ``clock_gen`` at
+                 123.1 um tall           ``data_xbar`` at the centre, ``clock_gen`` at
                                          the die centre, the trace stages along the
                                          band's north and south edges, ``apb_regs`` at
                                          the south-east
@@ -350,12 +355,12 @@ centre band      between the rows,       schedule macros, ``read_xbar`` and
 
 A slot-buffer macro has its pins on one side, with the data pins in the
 lower 19 um. The macros stand in face-to-face pairs around a pin channel of
-8 um. In the north row each pair is placed MY then R0 from west to east, and
+8.12 um. In the north row each pair is placed MY then R0 from west to east, and
 in the south row R180 then MX, so every macro's pins face its channel and its
-data pins face the centre band. A pair is 24.72 um wide and pairs abut back
-to back, so a row is 8 x 24.72 = 197.76 um long. That sets the port bands to
-(277.56 - 197.76) / 2 = 39.9 um, which holds the ports' 9,200 um2 of cells at
-58%.
+data pins face the centre band. The macros stand on the grid that the M3 and
+M5 tracks share, so a pair is 24.84 um wide and pairs repeat every 25.056 um,
+and a row is 200.24 um long. That leaves port bands of 33.1 um for the
+ports' cells.
 
 A channel serves two macros with about 290 signal wires (64 read data, 64
 write data, 14 address and 4 control bits each), which leave it vertically.
@@ -367,9 +372,9 @@ them and leave room for the hold buffers. A narrower channel would not.
 The schedule macros stand in two face-to-face column pairs, one for outputs 0
 to 7 west of centre and one for outputs 8 to 15 east of it. Each column holds
 four macros (86.4 um), the west column of a pair is placed MY and the east
-column R0, and the pin channel between them is 8 um, so a pair is 41.44 um
-wide. The pairs stand 10 um from the port bands, which leaves 94.9 um between
-them for the crossbars and ``clock_gen``.
+column R0, and the pin channel between them is 8.12 um, so a pair is 41.56 um
+wide. The pairs stand 10.08 um from the port bands, which leaves 97.1 um
+between them for the crossbars and ``clock_gen``.
 
 ================ ============ ================================================
 Pins             Edge         Place

@@ -9,49 +9,84 @@ links with different multiplexing ratios and frame phases. The block also
 carries the trace engine's 384-bit bus through two clk_trc stages. It is one
 flat level, `nebo_vwr`, with 48 SRAM macros.
 
-![Routed layout of run signoff-1, signal layers M1 to M7](runs/layout.png)
+![Routed layout of run signoff-3, signal layers M1 to M7](runs/layout.png)
 
-**Status: not signed off.** The figures below come from the layout and
-sign-off run recorded in `runs/` (commit given in the table's heading). Every
-miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The whole sign-off run of the frozen design
+(run `signoff-3` in `runs/`, layout built by the flow of commit 9c447a8)
+reads SIGNOFF FAIL before its misses were listed: static IR drop fails, and
+DRC rule M4.S.2 is open on a row whose reason starts with 'tool:'. Both stand
+in `signoff/pending` with their figures, so the same run now reads SIGNOFF
+OPEN. Every other check of the command passes, and so does every own check.
+**RTL freeze is declared** (see below).
 
 ## Targets and results
 
-Figures from commit 516befb: the function and layout checks of `make ci`
-(run `ci-516befb` in `runs/`) and, where marked, the one whole sign-off run on
-an earlier routed layout (run `signoff-1`).
+Figures from run `signoff-3`: the whole sign-off run, both modes, at the slow,
+typical and fast corners, on the routed layout and GDS of commit 9c447a8's
+flow, and the own checks on the same layout with that run's parasitics. The
+block is one level, so these flat timing figures are the sign-off timing
+itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | bench, `+test=workload` |
-| Relay latency | at most 18 clk_line cycles | 16 (15 in the other receive word phase) | bench, `+test=latency` |
-| Setup at SS, both modes, 5% OCV | no negative slack | met (42 of 42 slack items) | ci-516befb |
-| Hold at SS and FF | no negative slack | met | ci-516befb |
-| Router violations, opens, shorts | none | 0 | ci-516befb |
-| Equivalence, routed netlist to RTL | equal | equal | ci-516befb |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | bench engineer's sign-off run on 516befb's bench |
-| Coverage | 90% lines and branches | 99.7% lines, 98.7% branches | ci-516befb |
-| Insertion delay, clk_line / divided | 380 / 450 ps | 375-402 / 372-399 ps, flow estimate | not measured on sign-off parasitics |
-| Skew per domain | 60 ps | about 27 / 80 / 65 ps (line, half, quarter), flow estimate | not measured on sign-off parasitics |
-| Arrival spread at ratio crossings | 60 ps | not measured on the current layout | open |
-| Static IR drop | 2.5% per rail | not measured: the analysis failed on bracketed net names, since renamed | signoff-1 |
-| SLVT share | at most 28% | 5.5% of cells | signoff-1 layout |
-| Utilization, outline | 56%, 1.4:1 | 55.9% synthesized, core 266.49 x 190.35 um (1.40:1) | floorplan check |
-| DRC, LVS | none | 708 DRC markers and 41 shorts, 2 opens on the earlier layout | signoff-1, not rerun |
+| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | sign-off bench, `+test=workload` |
+| Relay latency | at most 18 clk_line cycles | 16 (15 in the other receive word phase) | sign-off bench, `+test=latency` |
+| Setup at SS, both modes, 5% OCV | no negative slack | +20.0 ps (42 of 42 slack items) | signoff-3 |
+| Hold at every corner | no negative slack | +7.6 ps | signoff-3 |
+| Router violations, opens, shorts | none | 0 | signoff-3, routing |
+| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | signoff-3 |
+| DRC | no rule that stock blocks keep | 620 M4.S.2 markers, all inside the kit's macro views; open, 'tool:' row | signoff-3 |
+| Static IR drop | 2.5% per rail | 3.86% VDD, 5.03% VSS: **missed** | signoff-3 |
+| Power | none set | 288 mW at TT on the workload | signoff-3 |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv; eqcheck in CI) | signoff-3 |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 control (80%) | signoff-3 |
+| Coverage | 90% lines and branches | 99.7% lines (580 of 582), 98.3% branches (227 of 231) | signoff-3 |
+| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 370.7 / 366.9 and 373.3 ps | own clock report, signoff-3 |
+| Skew per domain, SS and FF | 60 ps | at most 34.2 ps | own clock report, signoff-3 |
+| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 31.7 ps | own crossing report, signoff-3 |
+| SLVT share | at most 28% | 4.99% of standard cells | own check, signoff-3 |
+| Utilization, outline | 56%, 1.4:1 | 55.93% synthesized; core 266.49 x 190.35 um (1.4000:1) | floorplan check, signoff-3 |
+| Scan | 32 chains, flushed | 32 chains, 0 mismatches | own scan flush, signoff-3 |
 
 ## Closed and open
 
-Closed: the full-size RTL, the bench (ten plus one runs, all passing), coverage
-and mutants, the constraints for both modes, the flow from synthesis to GDS
-with zero router violations and met setup and hold, equivalence of the routed
-netlist, and the own checks with their self-tests.
+Closed: the full-size RTL and its freeze, the bench (eleven runs, all passing
+in sign-off), coverage and mutants, the constraints for both modes, the flow
+from synthesis to GDS (router violations 0, setup and hold met in sign-off),
+LVS, electrical rules, parasitics, power, equivalence, the clock-tree targets
+(insertion, skew, arrival spread at SS and FF), SLVT share, the floorplan and
+scan targets, and the own checks with their self-tests.
 
-Open, each in `signoff/pending` once a run judges it: DRC, LVS, parasitics,
-power and IR drop, and port buffers were last judged on a layout before the
-macro-pin and port-buffer fixes and must be judged again by a whole sign-off
-run; the clock tree misses its insertion and skew targets by the flow's
-estimate; the arrival-spread report has not run on the current layout; the
-outline is not yet frozen (`CORE_SIZE`), so RTL freeze is not declared.
+Open, each in `signoff/pending` with its figure:
+
+- Static IR drop, 3.86% on VDD and 5.03% on VSS against 2.5%, worst in the
+  macro rows along the north and south edges; the power grid needs more metal
+  over the macro rows and their pin channels.
+- DRC rule M4.S.2, a 'tool:' row: every marker lies inside the kit's
+  `fakeregfile_128x64` and `fakeram7_128x64` views, whose LEF puts signal pins
+  24 nm from the ends of their own supply straps (rule 40 nm), and sign-off
+  checks a black-box macro's own metal. The router's DRC, 0 violations and run
+  in CI, is the check that stands in for the spacing between the design's
+  wires and the macros.
+
+Also open, not sign-off items: the macro clock pins are not tapped about 30 ps
+early as the plan asks (the clock-tree step's estimate puts them 12 to 13 ps
+after their region's registers; hold is met by repair); the DRC deck ran on
+112 of the die's 560 windows, as sign-off draws them; four mutants of thirty
+and four control mutants of twenty survive the bench (the mutants check
+passes at its bar; the survivors are named in the sign-off report); the interface chapter leaves the parity count of the first
+entry after a transmitter starts unsettled; and a port's half-clock gate enable
+can change on a clk_half edge in zero-delay simulation, which timing covers
+but the RTL simulation does not model.
+
+## RTL freeze
+
+RTL freeze is declared with run `signoff-3`: the RTL of commit 8995f45 at
+DEPTH 2, 94,621 cells from synthesis, and the outline that 56% utilization at
+1.4:1 gives from that netlist: core 266.490 x 190.350 um, die 270.810 x
+194.670 um, frozen as `CORE_SIZE` in `flow/flow.mk`. From here an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ## Layout of the repository
 
@@ -77,7 +112,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench, mutants and coverage through sign-off, the own checks' self-tests, the flow at full size through detailed routing, the early sign-off run on the placed design, the floorplan check, the equivalence check and sign-off's timing and routing checks on the routed design |
+| `make ci` | the test command: the testbench, mutants and coverage through sign-off, the own checks' self-tests, the flow at full size through detailed routing, the early sign-off run on the placed design, the floorplan check, the equivalence check, sign-off's timing, routing and parasitics checks on the routed design, and the own clock and crossing reports on those parasitics |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/` |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks |
 | `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush and the reset check on the routed design |
