@@ -34,6 +34,7 @@ self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-t
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) own-checks
+	$(MAKE) eqcheck EQCHECK_DEF=$(BUILD_DIR)/7_final.def
 
 # the landing checks: function, then the flow through detailed routing
 ci: ci-function ci-layout

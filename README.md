@@ -114,7 +114,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: the testbench, mutants and coverage through sign-off, the own checks' self-tests, the flow at full size through detailed routing, the early sign-off run on the placed design, the floorplan check, the equivalence check, sign-off's timing, routing and parasitics checks on the routed design, and the own clock and crossing reports on those parasitics |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and eqcheck on the final netlist |
 | `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush and the reset check on the routed design |
 | `make model` | the reference model's self-test |
 
