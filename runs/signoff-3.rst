@@ -73,7 +73,9 @@ and 34 endpoints, the handshake's qualified fields) meet setup by over 2.2 ns. S
 (limit 28%). Floorplan check of the routed DEF: 17 of 17 (utilization 55.93%
 synthesized, core 1.4000:1, die 1.3911:1). Scan flush: 32 chains of 44 to 768
 flops, every bit out after its chain's length, 0 mismatches. Reset X check:
-no control output unknown after each reset alone or all together.
+no control output unknown after each reset alone or all together. eqcheck
+on the netlist written from the final DEF: EQUIVALENT (scan_en and test_mode
+held at 0, the 48 macros compared at their pins), 36 s.
 
 Changes that led here
 ---------------------
