@@ -96,8 +96,17 @@ Open after this run
   worst in the two macro rows at the north and south edges (20 to 35 mV there,
   8 to 14 mV in the centre band), where the slot-buffer macros (2.4 mW each by
   the estimate in the limits) and the cells in their 8 um pin channels draw
-  through the few straps that reach them. The grid needs more metal over the
-  macro rows; not yet changed.
+  through the few straps that reach them. A trial after this run widened the
+  M8 and M9 mesh from 1.6 um stripes every 10 um to 2 um stripes every 5 um
+  (the new feed points: 204 on VDD, 220 on VSS) and ran sign-off's ir check
+  alone on that layout: 2.02% on VDD and 2.20% on VSS, both met. That grid
+  was not kept: its VDD and VSS stripes stand 0.5 um apart, and the
+  technology LEF asks 1.0 um beside metal 1 um wide or more (the deck's M8.S.8
+  asks 1 um beside any edge of 1 um or longer), so the router reported 178
+  spacing violations, all between the M8 stripes. A mesh within that rule
+  (at most 2 um wide with 1 um gaps, a third of the area for each rail) has
+  not been tried; a rough fit of the two runs puts it near 2.3% on VDD and
+  2.6% on VSS, so the lower layers over the macro rows will need metal too.
 - DRC rule M4.S.2, a 'tool:' row: the markers are in the kit's macro views
   (``signoff-2.rst``).
 - The macro clock pins come 12 to 13 ps after the registers of their old leaf

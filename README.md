@@ -60,8 +60,9 @@ scan targets, and the own checks with their self-tests.
 Open, each in `signoff/pending` with its figure:
 
 - Static IR drop, 3.86% on VDD and 5.03% on VSS against 2.5%, worst in the
-  macro rows along the north and south edges; the power grid needs more metal
-  over the macro rows and their pin channels.
+  macro rows along the north and south edges. A trial mesh of 2 um M8 and M9
+  stripes every 5 um met the limit (2.02% and 2.20%) but broke the 1 um
+  spacing beside wide M8 metal, so it was not kept (`runs/signoff-3.rst`).
 - DRC rule M4.S.2, a 'tool:' row: every marker lies inside the kit's
   `fakeregfile_128x64` and `fakeram7_128x64` views, whose LEF puts signal pins
   24 nm from the ends of their own supply straps (rule 40 nm), and sign-off
