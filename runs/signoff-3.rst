@@ -10,7 +10,7 @@ SS and FF parasitics (``make own-checks``, 2 min).
 
 Verdict: SIGNOFF FAIL, 26 checks passed; drc open (its row in
 ``signoff/pending`` is a 'tool:' row); ir failed, and its two items now stand
-in ``signoff/pending``. With those rows the same run reads SIGNOFF OPEN.
+in ``signoff/pending``.
 
 Excerpts::
 

@@ -15,8 +15,8 @@ flat level, `nebo_vwr`, with 48 SRAM macros.
 (run `signoff-3` in `runs/`, layout built by the flow of commit 9c447a8)
 reads SIGNOFF FAIL before its misses were listed: static IR drop fails, and
 DRC rule M4.S.2 is open on a row whose reason starts with 'tool:'. Both stand
-in `signoff/pending` with their figures, so the same run now reads SIGNOFF
-OPEN. Every other check of the command passes, and so does every own check.
+in `signoff/pending` with their figures. Every other check of the command
+passes, and so does every own check.
 **RTL freeze is declared** (see below).
 
 ## Targets and results
