@@ -13,10 +13,10 @@ flat level, `nebo_vwr`, with 48 SRAM macros.
 
 **Status: not signed off.** The whole sign-off run of the frozen design
 (run `signoff-3` in `runs/`, layout built by the flow of commit 9c447a8)
-reads SIGNOFF FAIL before its misses were listed: static IR drop fails, and
-DRC rule M4.S.2 is open on a row whose reason starts with 'tool:'. Both stand
-in `signoff/pending` with their figures. Every other check of the command
-passes, and so does every own check.
+printed SIGNOFF FAIL: static IR drop failed, and DRC rule M4.S.2 was open on
+a pending row whose reason starts with 'tool:'. The IR items have been added
+to `signoff/pending` with their figures since. Every other check of the
+command passed, and so did every own check.
 **RTL freeze is declared** (see below).
 
 ## Targets and results
