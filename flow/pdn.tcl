@@ -10,20 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails on M1 and M2, straps on M5 to M7 for the cells and the macro rows,
-# and a mesh on M8 and M9, which carry power only. The mesh stripes are 2 um
-# wide, the kit's widest, every 6 um with the 1 um gap that the kit asks
-# beside wide metal, so two or three stripes of each rail pass under each
-# 16 um bump pad of the 50 um grids (VDD and VSS 25 um apart). At 1.6 um every
-# 10 um the drop in the macro rows at the north and south edges was 3.9% on
-# VDD and 5.0% on VSS (run signoff-3).
+# and a mesh on M8 and M9, which carry power only. The mesh pitch is 10 um
+# with VDD and VSS 5 um apart, so stripes of each rail pass through bumps on
+# a 50 um grid with VDD and VSS 25 um apart; VDD stripe centres stand 5 um
+# from the core's lower left edge.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
