@@ -9,6 +9,7 @@ signoff-1       whole sign-off   +32.5      0       +3.2         none      2,142
 ci-516befb      detailed route   met        0       met          none      0           not recorded
 signoff-2       whole sign-off   +30.0      0       +2.4         none      620 (1)     241,546 with fill
 signoff-3       whole sign-off   +20.0      0       +7.6         none      620 (1)     241,645 with fill
+signoff-4       whole sign-off   +35.0      0       +1.6         none      644 (1)     not recorded
 =============== ================ ========== ======= ============ ========= =========== ========================
 
 depth6-place is the first placement at DEPTH 6, which led to DEPTH 2
@@ -24,7 +25,10 @@ clock tree missed 380 ps on clk_line. signoff-3, recorded in
 ``signoff-3.rst``, is the run of the frozen design: 26 checks pass, IR drop
 fails, DRC is open on a 'tool:' row, and every own check passes. Its figures
 are in ``signoff.csv``, written by ``signoff run --record``; ``layout.png`` is
-its routed layout (signal layers M1 to M7).
+its routed layout (signal layers M1 to M7). signoff-4, recorded in
+``signoff-4.rst``, tried a denser M8 and M9 mesh: IR drop passed and the
+run read SIGNOFF OPEN, but the own clock report missed 380 ps on clk_line by
+2 ps, so the grid was reverted.
 
 Stage times
 -----------

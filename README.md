@@ -62,7 +62,11 @@ Open, each in `signoff/pending` with its figure:
 - Static IR drop, 3.86% on VDD and 5.03% on VSS against 2.5%, worst in the
   macro rows along the north and south edges. A trial mesh of 2 um M8 and M9
   stripes every 5 um met the limit (2.02% and 2.20%) but broke the 1 um
-  spacing beside wide M8 metal, so it was not kept (`runs/signoff-3.rst`).
+  spacing beside wide M8 metal (`runs/signoff-3.rst`). One of 2 um stripes
+  every 6 um met it in a whole run (2.49% and 2.20%, run `signoff-4`, which
+  read SIGNOFF OPEN), but that layout's clk_line insertion read 382.0 ps at SS
+  against 380 in the own clock report, so the grid was reverted
+  (`runs/signoff-4.rst`).
 - DRC rule M4.S.2, a 'tool:' row: every marker lies inside the kit's
   `fakeregfile_128x64` and `fakeram7_128x64` views, whose LEF puts signal pins
   24 nm from the ends of their own supply straps (rule 40 nm), and sign-off
