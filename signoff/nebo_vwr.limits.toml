@@ -117,3 +117,9 @@ min = 768
 [[goal]]
 figure = "bench_relay_latency_cycles"
 max = 18
+
+# outline frozen at RTL freeze: 56% utilization at 1.4:1 from the frozen netlist, die 270.810 x 194.670 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 52719
