@@ -4,14 +4,16 @@ SHELL := /bin/bash
 DESIGN := nebo_vwr
 BUILD_DIR ?= build/$(DESIGN)
 CONFIG := signoff/$(DESIGN).toml
+CI_DIR := build/ci
 JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
-.PHONY: all ci ci-function ci-layout model signoff early power-sources picture self-tests
+.PHONY: all ci ci-function ci-layout ci-layout-checks ci-layout-timing model signoff early power-sources picture \
+    self-tests
 
 all: final
 
@@ -23,29 +25,42 @@ power-sources: $(BUILD_DIR)/3_pdn.odb
 	python3 scripts/power_sources.py $(BUILD_DIR)/3_pdn.def signoff/power_sources.toml
 
 early: $(BUILD_DIR)/4_place.odb
-	signoff run $(CONFIG) --early $(BUILD_DIR)/4_place.def --out build/ci/early -j $(JOBS)
+	signoff run $(CONFIG) --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early -j $(JOBS)
 
 picture: $(BUILD_DIR)/7_final.png
 
-self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test eqcheck-self-test
+self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test \
+    equivalence-self-test
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) own-checks
-	$(MAKE) eqcheck EQCHECK_DEF=$(BUILD_DIR)/7_final.def
+	$(MAKE) equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def
 
-# the landing checks: function, then the flow through detailed routing
-ci: ci-function ci-layout
+# The landing checks run as two halves side by side (scripts/ci_halves.sh).
+# Core counts are fixed so that both fit on 15 cores: the function run 4 and
+# the flow 8, then after routing the timing run 6 with its routing check's 4,
+# equivalence 4 and the early run 1.
+ci:
+	scripts/ci_halves.sh
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j 4
 	$(MAKE) self-tests
 
-ci-layout: route
-	$(MAKE) early check-floorplan eqcheck
-	signoff run $(CONFIG) --only sdc,constrained,exceptions,routing,slack,parasitics --out build/ci/layout -j $(JOBS) \
-	    -D layout=$(BUILD_DIR)/6_route.def
-	TIMING_SPEF_SS=build/ci/layout/parasitics/SS.spef TIMING_SPEF_FF=build/ci/layout/parasitics/FF.spef \
+ci-layout: ci-layout-checks ci-layout-timing
+	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
 	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_route.def
+
+ci-layout-checks: route
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence EQUIVALENCE_THREADS=4
+	$(MAKE) early JOBS=1
+
+# the audit behind sdc, constrained and exceptions takes about 30 minutes, one core a mode
+LAYOUT_CHECKS ?= sdc,constrained,exceptions,routing,slack,parasitics
+
+ci-layout-timing: route
+	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 6 -D layout=$(BUILD_DIR)/6_route.def

@@ -16,12 +16,13 @@ depth6-place is the first placement at DEPTH 6, which led to DEPTH 2
 (specification, section Units). signoff-1 is recorded in ``signoff-1.rst``.
 ci-516befb is the landing check of commit 516befb: slack 42 of 42 items and
 routing 6 of 6 items passed in sign-off, the early run and the floorplan check
-passed, and eqcheck proved the routed netlist equal to the RTL.
+passed, and the equivalence checker proved the routed netlist equal to the
+RTL.
 
 (1) DRC markers of rule M4.S.2, on the 112 of 560 windows that the deck ran
 on, all inside the kit's macro views; router violations were 0 in both runs.
 signoff-2 is recorded in ``signoff-2.rst``: power, IR and DRC failed, and the
-clock tree missed 380 ps on clk_line. signoff-3, recorded in
+clock tree missed 380 ps on clk_line. signoff-3, recorde  d in
 ``signoff-3.rst``, is the run of the frozen design: 26 checks pass, IR drop
 fails, DRC is open on a 'tool:' row, and every own check passes. Its figures
 are in ``signoff.csv``, written by ``signoff run --record``; ``layout.png`` is
@@ -37,6 +38,55 @@ Run signoff-3's flow at 8 threads, from the stage logs' times: synthesis
 10 s, floorplan 3 s, power grid 1 s, placement with scan stitching 36 s, clock
 tree with repair 46 s, routing with repair 53 s, final stage 13 s, GDS merge
 3 min 26 s; 6 min 10 s in all. The whole sign-off run took 47 min at
-``-j 8``. The landing check (``make ci``) took 61 min on commit 516befb, when
-the own reports still ran in OpenROAD; it stops after detailed routing and
-leaves out the GDS merge.
+``-j 8``.
+
+Up to commit cb21815 the landing check ran every stage in turn. The table
+gives the stages of two such runs, ci-516befb (61 min 17 s) and the landing
+check of commit cb21815 (68 min 45 s), from their logs and from the times of
+the files that each stage wrote. Sign-off prints each check's time from the
+start of its run, so the checks of one run overlap. The ci-516befb run had no
+parasitics check and no own reports, and its flow stages were not recorded.
+
+================================================ ======== ============ ============
+Stage                                            Cores    ci-516befb   cb21815
+================================================ ======== ============ ============
+function run, design check                       4        5 s          5 s
+function run, bench                              4        66 s         82 s
+function run, coverage                           4        68 s         91 s
+function run, mutants (its end is the run's)     4        8 min 24 s   10 min 43 s
+self-tests                                       1                     6 s
+synthesis                                        8                     15 s
+floorplan and power grid                         8                     4 s
+placement with scan stitching                    8                     34 s
+clock tree with repair                           8                     54 s
+routing with repair                              8                     53 s
+early run, six timing sessions                   4                     3 min 11 s
+early run, constraint audit                      1 a mode              4 min 5 s
+early run in all                                 4        6 min 32 s   7 min 28 s
+floorplan check and equivalence check            1, 4                  35 s
+routed run, layout read and parasitics           4                     1 min 51 s
+routed run, six timing sessions in two rounds    4                     14 min 4 s
+routed run, routing check beside the sessions    4                     15 min 35 s
+routed run, constraint audit                     1 a mode              30 min 12 s
+routed run in all                                4        43 min 14 s  46 min 12 s
+own clock and crossing reports                   1                     59 s
+landing check                                             61 min 17 s  68 min 45 s
+================================================ ======== ============ ============
+
+The constraint audit is the part of the timing run that judges sdc,
+constrained and exceptions. It runs one session a mode at SS, on one core
+each, after the timing sessions, and takes about 30 minutes on the routed
+design at any ``-j`` (29 min 37 s in run signoff-4 at ``-j 8``).
+
+The landing check now runs as two halves side by side, each at a fixed core
+count (see the ``Makefile``), and ``.ci/run`` prints the wall time of each.
+The function half takes about 11 min, as before. The layout half takes about
+43 min: the flow (2 min 40 s), the routed run at ``-j 6`` (about 39 min,
+because its six timing sessions then start together, as in run signoff-4,
+where they took 6 min 57 s) and the own reports (1 min). The floorplan check,
+the equivalence check and the early run at ``-j 1`` (about 18 min) run beside
+the routed run. The whole check is expected to take about 43 min, set by the
+routed audit. With ``LAYOUT_CHECKS=routing,slack,parasitics`` the routed run
+leaves sdc, constrained and exceptions to the early run and ends with the
+routing check, and the landing check would take about 21 min. Note that only
+the routed run judges the port budgets against the mean clock arrival.

@@ -73,9 +73,9 @@ and 34 endpoints, the handshake's qualified fields) meet setup by over 2.2 ns. S
 (limit 28%). Floorplan check of the routed DEF: 17 of 17 (utilization 55.93%
 synthesized, core 1.4000:1, die 1.3911:1). Scan flush: 32 chains of 44 to 768
 flops, every bit out after its chain's length, 0 mismatches. Reset X check:
-no control output unknown after each reset alone or all together. eqcheck
-on the netlist written from the final DEF: EQUIVALENT (scan_en and test_mode
-held at 0, the 48 macros compared at their pins), 36 s.
+no control output unknown after each reset alone or all together. The
+equivalence checker on the netlist written from the final DEF: EQUIVALENT
+(scan_en and test_mode held at 0, the 48 macros compared at their pins), 36 s.
 
 Changes that led here
 ---------------------
@@ -117,7 +117,7 @@ RTL freeze
 ----------
 
 RTL freeze is declared with this run: the RTL of commit 8995f45, at DEPTH 2,
-94,621 cells from gatesyn (94,573 by sign-off's count), with the die and core
+94,621 cells from synthesis (94,573 by sign-off's count), with the die and core
 that 56% utilization at 1.4:1 gives from it: core 266.490 x 190.350 um
 (4,935 sites by 705 rows), die 270.810 x 194.670 um, frozen in the flow as
 ``CORE_SIZE`` (commit 3c4b47e). From here an RTL change needs a reason from a

@@ -32,10 +32,10 @@ own clock report on this layout, with the run's parasitics, read clk_line's
 latest sink at 382.0 ps at SS against 380 (mean 357.2 ps, skew 34.9 ps;
 clk_half 376.2 ps and clk_quarter 356.9 ps against 450, FF met). The crossing
 report passed (worst spread 37.0 ps), as did SLVT share (9.18%), the floorplan
-check (17 of 17), the scan flush, the reset check and eqcheck on the final
-netlist. The landing check runs the clock report, so this layout would not
-land, and there was no time left in the session for a clock-tree change and
-a new whole run. VDD passes by 0.005 points only.
+check (17 of 17), the scan flush, the reset check and the equivalence
+checker on the final netlist. The landing check runs the clock report, so this
+layout would not land, and there was no time left in the session for a
+clock-tree change and a new whole run. VDD passes by 0.005 points only.
 
 Before it, an M8 and M9 mesh of 2 um stripes every 5 um (0.5 um gaps) read
 2.02% on VDD and 2.20% on VSS in sign-off's ir check alone, but the router

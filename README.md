@@ -38,7 +38,7 @@ itself.
 | DRC | no rule that stock blocks keep | 620 M4.S.2 markers, all inside the kit's macro views; open, 'tool:' row | signoff-3 |
 | Static IR drop | 2.5% per rail | 3.86% VDD, 5.03% VSS: **missed** | signoff-3 |
 | Power | none set | 288 mW at TT on the workload | signoff-3 |
-| Equivalence, netlist and RTL | equal | equal (sign-off's equiv; eqcheck in CI) | signoff-3 |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check in CI) | signoff-3 |
 | Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 control (80%) | signoff-3 |
 | Coverage | 90% lines and branches | 99.7% lines (580 of 582), 98.3% branches (227 of 231) | signoff-3 |
 | Insertion delay, clk_line / divided, SS | 380 / 450 ps | 370.7 / 366.9 and 373.3 ps | own clock report, signoff-3 |
@@ -117,10 +117,22 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench, mutants and coverage through sign-off, the own checks' self-tests, the flow at full size through detailed routing, the early sign-off run on the placed design, the floorplan check, the equivalence check, sign-off's timing, routing and parasitics checks on the routed design, and the own clock and crossing reports on those parasitics |
+| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off and the own checks' self-tests. The layout half runs the flow at full size through detailed routing, then sign-off's timing, routing and parasitics checks on the routed design beside the floorplan check, the equivalence check and the early sign-off run, and last the own clock and crossing reports on those parasitics |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and eqcheck on the final netlist |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the equivalence check on the final netlist |
 | `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush and the reset check on the routed design |
+| `make equivalence` | the routed netlist proved equal to the RTL (`EQUIVALENCE_DEF` names another DEF) |
+| `make self-tests` | each own check and the equivalence check run on a bad input of their own, which they must fail |
 | `make model` | the reference model's self-test |
 
+`make ci` (`scripts/ci_halves.sh`) starts `make ci-function` and `make -j2 ci-layout` together, each into
+its own log under `build/ci/`, and prints each log when its half ends, followed
+by the wall time of both halves. The run fails when either half does. Stage
+times are given in `runs/README.rst`.
+
 `build/` is best made a link to a scratch folder before the first build.
+
+## Tools
+
+The tool that runs each step, its version and its own commands are given in
+`tools/README.rst`. Every file that names one of these tools stands in `tools/`.
