@@ -16,12 +16,12 @@ TIMING_CASE = TIMING_DEF=tests/cases/timing_bad/design.def TIMING_SDC=tests/case
 
 .PHONY: own-checks own-checks-self-test check-floorplan check-floorplan-routed clock-report crossing-report \
     slvt-share scan-flush reset-xcheck check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
-    scan-flush-self-test reset-xcheck-self-test
+    scan-flush-self-test reset-xcheck-self-test hold-buffers-self-test
 
-own-checks: check-floorplan-routed clock-report crossing-report slvt-share scan-flush reset-xcheck
+own-checks: check-floorplan-routed clock-report crossing-report slvt-share scan-flush reset-xcheck hold-buffers
 
 own-checks-self-test: check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
-    scan-flush-self-test reset-xcheck-self-test
+    scan-flush-self-test reset-xcheck-self-test hold-buffers-self-test
 
 # floorplan and scan targets, on the placed and on the routed layout
 check-floorplan:
@@ -82,3 +82,18 @@ reset-xcheck-self-test:
 	$(call own_simulation,$(CHECKS_DIR)/reset_case.f,reset_xcheck_tb,1,$(CHECKS_DIR)/reset_case.log); \
 	    status=$$?; grep -E "pslverr|reset X" $(CHECKS_DIR)/reset_case.log; \
 	    test $$status -eq 1 && echo "self-test passed: the unreset error flag fails the reset check"
+
+# hold buffers by the class of endpoint that they serve, on 5_cts.def, 6_route.def or 7_final.def
+HOLD_DEF ?= $(ROUTED_DEF)
+HOLD_REPORT ?= $(CHECKS_DIR)/hold_buffers.rst
+
+.PHONY: hold-buffers hold-buffers-self-test
+
+hold-buffers:
+	TIMING_DEF=$(HOLD_DEF) TIMING_REPORT=$(HOLD_REPORT) $(timing_run) scripts/hold_buffers.tcl
+
+hold-buffers-self-test:
+	mkdir -p $(CHECKS_DIR)
+	TIMING_DEF=tests/cases/hold_bad/design.def TIMING_REPORT=$(CHECKS_DIR)/hold_case.rst \
+	    $(timing_run) scripts/hold_buffers.tcl; \
+	    test $$? -eq 1 && echo "self-test passed: a layout whose only delay cell is a setup repair's fails the count"
