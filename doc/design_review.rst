@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows DR-1 to DR-12 come from that review.
 Rows DR-13 to DR-16 come from a second review of the reset and enable rules
-that the first review's fixes introduced. Every fix is in the specification
+that the first review's fixes introduced. Row DR-17 is the one RTL change
+made after the RTL freeze. Every fix is in the specification
 or the interface chapter, and a serious row must have its test or run passing
 before sign-off.
 
@@ -146,3 +147,18 @@ before sign-off.
        disabled receiver's buffer keeps its values and stays readable.
      - ``+test=enables``, reads from a disabled port's buffer,
        ``+test=conflicts``
+   * - DR-17
+     - The zero-delay race at the half-gate enable. The port clock enable was
+       launched on every clk_line edge and also drove the clk_half gate, so
+       it could change in the time step of a rising clk_half edge. Which value
+       the gate latch took then depended on event order, and RTL and netlist
+       simulation could disagree.
+     - moderate
+     - The clk_half gate has its own enable flop in ``port_clock_enable``,
+       loaded with the same value only on clk_line edges where clk_half does
+       not rise. It holds what the gate latch takes from the line enable in
+       hardware, so the ports behave as before, at the cost of one flop per
+       port. This is the one change after the freeze, because the layout must
+       be rebuilt on a netlist that simulates alike at RTL and gate level.
+     - every bench run, with pins and register reads equal to the previous
+       RTL cycle for cycle, gate-level simulation, four-state reset check

@@ -359,9 +359,10 @@ sign-off. The divided clocks come from divider flops, so they rise a delta
 cycle after clk_line, and a flop on clk_half or clk_quarter takes the new value
 of a clk_line register that changes on the same edge. The RTL avoids this
 because every clk_line register that a clk_half or clk_quarter flop samples
-changes only on clk_line edges where no divided clock rises. Results are
-therefore the same as with cell models whose delays bring every clock edge to
-its flops at one time.
+changes only on clk_line edges where no divided clock rises. This includes
+the enable of each port's clk_half gate, which is a copy of the port clock
+enable loaded only on those edges. Results are therefore the same as with
+cell models whose delays bring every clock edge to its flops at one time.
 
 A testbench changes link inputs and samples link outputs away from the rising
 edge of clk_line, for example at its falling edge. It asserts and releases

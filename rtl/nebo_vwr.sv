@@ -173,6 +173,7 @@ module nebo_vwr
 
   for (genvar port = 0; port < PORTS; port++) begin : ports
     logic                         clock_enable;
+    logic                         half_enable;
     logic                         port_line_clk;
     logic                         port_half_clk;
     logic                         slot_valid;
@@ -194,9 +195,11 @@ module nebo_vwr
     port_clock_enable gating (
       .clk          (line_clk),
       .rst          (line_rst),
+      .line_phase   (line_phase),
       .enable       ({cfg_tx_enable[port], cfg_rx_enable[port]}),
       .running      ({tx_running[port], rx_running[port]}),
-      .clock_enable (clock_enable)
+      .clock_enable (clock_enable),
+      .half_enable  (half_enable)
     );
 
     clock_gate line_gate (
@@ -208,7 +211,7 @@ module nebo_vwr
 
     clock_gate half_gate (
       .clk         (half_clk),
-      .enable      (clock_enable),
+      .enable      (half_enable),
       .test_enable (scan_en),
       .gated_clk   (port_half_clk)
     );
