@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 6_route 1
+open_stage 6_eco 1
 
 # parasitics from the routed metal, slack at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

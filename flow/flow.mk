@@ -20,7 +20,7 @@ LOGS := $(BUILD_DIR)/logs
 SUMS := $(BUILD_DIR)/sums
 FLOW_COMMON := flow/common.tcl flow/scan.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan pdn place cts route final FORCE
+.PHONY: synth floorplan pdn place cts route eco final FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -28,6 +28,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/$(DESIGN).gds
 
 # A stage's sum file changes only when the content of its inputs does, so
@@ -45,6 +46,7 @@ $(eval $(call input_sum,pdn,$(FLOW_COMMON) flow/pdn.tcl))
 $(eval $(call input_sum,place,$(FLOW_COMMON) flow/place.tcl))
 $(eval $(call input_sum,cts,$(FLOW_COMMON) flow/cts.tcl))
 $(eval $(call input_sum,route,$(FLOW_COMMON) flow/route.tcl))
+$(eval $(call input_sum,eco,$(FLOW_COMMON) flow/eco.tcl))
 $(eval $(call input_sum,final,$(FLOW_COMMON) flow/final.tcl flow/merge_gds.py))
 
 # synthesis keeps the old netlist when the new one has the same bytes
@@ -71,7 +73,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(SUMS)/cts.sum
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(SUMS)/route.sum
 	$(call layout_run,flow/route.tcl,$(LOGS)/6_route.log)
 
-$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_route.odb $(SUMS)/final.sum
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(SUMS)/eco.sum
+	$(call layout_run,flow/eco.tcl,$(LOGS)/6_eco.log)
+
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_eco.odb $(SUMS)/final.sum
 	$(call layout_run,flow/final.tcl,$(LOGS)/7_final.log)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD_DIR)/7_final.def $@ > $(LOGS)/7_merge.log 2>&1
 

@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_route 1
+set_dont_use $repair_dont_use
+free_hold_buffers
+set block [ord::get_db_block]
+
+# The extraction rules hold one process model, so the same parasitics are
+# read at both corners.
+proc read_routed_parasitics {} {
+    global platform results
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/6_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/6_eco.spef
+    }
+}
+
+# routed slack
+read_routed_parasitics
+report_stage 6_eco_before
+
+# routing settings of the route stage
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# cells before repair, each with its pins' nets
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+
+# repair at both corners
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin 5
+
+# Hold repair also pads ends that meet the margin narrowly, some thousands
+# of them, so it runs only when an end misses the margin.
+set hold_margin 5
+if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -min -corner slow] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# compare with the cells before repair
+# New, resized and moved cells are legalized and all their nets routed
+# again; a cell that only changed a pin's net keeps its place, and only the
+# nets that changed on it are routed again.
+set moving {}
+set staying {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [cell_state $inst] master location pins
+    if {![dict exists $before $name]} {
+        lappend moving $inst
+        continue
+    }
+    lassign [dict get $before $name] old_master old_location old_pins
+    if {$master ne $old_master || $location ne $old_location} {
+        lappend moving $inst
+        continue
+    }
+    lappend staying $inst
+    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
+        set nets {}
+        foreach state [list $pins $old_pins] {
+            lappend nets [expr {[dict exists $state $pin] ? [dict get $state $pin] : ""}]
+        }
+        if {[lindex $nets 0] ne [lindex $nets 1]} {
+            foreach net_name $nets {
+                dict set touched $net_name 1
+            }
+        }
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        foreach net_name [dict values [lindex $state 2]] {
+            dict set touched $net_name 1
+        }
+    }
+}
+
+# legalize the new and changed cells alone
+# Every other cell is locked for the legalizer, so that the routed wiring
+# around the changes stays valid.
+set locked {}
+foreach inst $staying {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets to route again
+foreach inst $moving {
+    foreach net_name [dict values [lindex [cell_state $inst] 2]] {
+        dict set touched $net_name 1
+    }
+}
+dict unset touched ""
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: [llength $moving] cells new, resized or moved, $removed removed, $rerouted nets to route again"
+global_route -end_incremental
+
+# detailed route of the changes, settings as in the route stage
+# An incremental detailed route can stop on a pin without an access point
+# (DRT-1231) on a net that the repair never touched. Every signal net is
+# then routed again in detail along the kept guides.
+set route_options [list \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M4 \
+    -via_in_pin_top_layer M4 \
+    -output_drc $results/reports/6_eco_drc.rpt]
+set changes [expr {[llength $moving] + $removed + $rerouted}]
+if {$changes > 0} {
+    if {[catch {detailed_route {*}$route_options} message]} {
+        puts "eco: detailed route stopped, every signal net is routed again: $message"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $results/reports/6_eco_antenna.rpt
+}
+
+# fill again
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# slack after the round
+if {$changes > 0} {
+    read_routed_parasitics
+}
+report_stage 6_eco
+
+save_stage 6_eco
