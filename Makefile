@@ -9,6 +9,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 
@@ -34,9 +35,10 @@ self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-t
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
-signoff: final
+signoff: final views
 	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) own-checks
+	$(MAKE) views-check
 	$(MAKE) equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def
 
 # The landing checks run as two halves side by side (scripts/ci_halves.sh).
@@ -52,15 +54,15 @@ ci-function:
 
 ci-layout: ci-layout-checks ci-layout-timing
 	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
-	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_route.def
+	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_eco.def
 
-ci-layout-checks: route
+ci-layout-checks: eco
 	$(MAKE) check-floorplan
-	$(MAKE) equivalence EQUIVALENCE_THREADS=4
+	$(MAKE) equivalence EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(BUILD_DIR)/6_eco.def
 	$(MAKE) early JOBS=1
 
 # the audit behind sdc, constrained and exceptions takes about 30 minutes, one core a mode
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,routing,slack,parasitics
 
-ci-layout-timing: route
-	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 6 -D layout=$(BUILD_DIR)/6_route.def
+ci-layout-timing: eco
+	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 6 -D layout=$(BUILD_DIR)/6_eco.def

@@ -1,103 +1,244 @@
 Integration
 ===========
 
-Nebo-VWR is delivered as one hard block, ``nebo_vwr``, with its pins on the
-four edges as placed in the floorplan of the specification. This chapter
-lists what the chip around it must provide and what it receives.
+Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
+in ASAP7 (run signoff-3). Its signal pins stand on the four edges as the
+floorplan of the specification places them, on M4 to M7, and its supply
+pins are the M9 stripes of its power grid. The chip around it supplies three
+clocks, three resets and the two mode pins, and clocks its own registers on
+the block's ports at the block's mean clock arrival.
 
-Clocks
-------
-
-============ ============================ ========== ====================================
-Clock        Source on the chip           Frequency  Notes
-============ ============================ ========== ====================================
-``clk_line`` PHY cluster                  1.5 GHz    pin in the middle of the south edge.
-                                                     The block divides it by 2 and 4
-                                                     itself, and the link words of every
-                                                     port are timed to it
-``clk_trc``  trace engine                 1.0 GHz    pin in the middle of the north edge,
-                                                     asynchronous to the other clocks
-``pclk``     system APB                   100 MHz    pin at the east end of the south
-                                                     edge, asynchronous
-============ ============================ ========== ====================================
-
-No port is timed to a divided clock. In shift mode every clock pin runs at
-100 MHz and the dividers are bypassed. The block's clock insertion, at most
-380 ps on clk_line, must be allowed for in the PHY cluster's own clock
-balance, because the link budgets below count from the mean arrival at the
-port registers.
-
-Resets
-------
-
-All three resets are active low and may be asserted and released at any
-time, because each is synchronized inside the block. Each must be held at
-least its minimum length, given in the section Resets of the interface
-chapter. After ``line_rst_n`` rises, the block needs at most 48 clk_line
-cycles before it accepts frames or APB accesses. Software can poll ``STATUS``
-bit 0 for that. The resets need no order between them.
-
-Port budgets
-------------
-
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
-Budgets count from the mean clock arrival at the block's registers.
-
-============================================= =========== ==========================
-Ports                                         Clock       Budget outside the block
-============================================= =========== ==========================
-``rx_data``, ``rx_mark``                      clk_line    input delay 240 ps
-``tx_data``, ``tx_mark``                      clk_line    output delay 265 ps
-``trc_in``                                    clk_trc     input delay 550 ps
-``trc_out``                                   clk_trc     output delay 500 ps
-``paddr``, ``psel``, ``penable``, ``pwrite``, pclk        input delay 4.5 ns
-``pwdata``
-``prdata``, ``pready``, ``pslverr``           pclk        output delay 4.5 ns
-``scan_in``, ``scan_out``                     shift clock 30% of the period
-============================================= =========== ==========================
-
-Link partners
--------------
-
-Each link partner must send frames as described in the section Link words of
-the interface chapter, and must receive the frames that the block's schedule
-describes. The receive and transmit fills (0 to 4 clk_half cycles) align a
-port's frames to the design cycle and to its partner's frame phase. A
-larger offset must be taken up outside the block. Relay latency is at most
-18 clk_line cycles at fill 0, and each clk_half cycle of fill adds two.
-
-Scan
-----
-
-The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 28 are clocked by ``clk_line``, chain 29 by ``clk_trc`` and chains 30
-and 31 by ``pclk``. For shift, ``test_mode`` and ``scan_en`` are held at 1 and
-every clock runs at 100 MHz. In functional mode both are held at 0. The
-macros are not scanned and the unscanned flops are listed in the section Scan
-of the specification.
+Figures below are marked with the run that measured them. Run signoff-3 is
+the whole sign-off run of the frozen design, and run views built and checked
+the views on the same layout.
 
 Views
 -----
 
-``make`` builds these views of the routed block:
+``make views`` writes the views of the final routed database into
+``$(BUILD_DIR)/views`` (``build/nebo_vwr/views`` by default). Each view is a
+make target of its own (``views-gds``, ``views-lef``, ``views-liberty``,
+``views-netlist``, ``views-spef``, ``views-sdc``) with its log in
+``$(BUILD_DIR)/logs``, and each timing view is written in a session that has
+only its own corner loaded.
 
-============ ============================================================
-View         Contents
-============ ============================================================
-GDS          the layout, with the kit macros merged
-LEF          the abstract, with its pins and obstructions
-Liberty      timing at the slow and fast corners
-netlist      the routed Verilog netlist
-SPEF         the parasitics of the routed block
-SDC          the constraints of the func and shift modes
-============ ============================================================
+=================================== ===================================================
+File                                Contents
+=================================== ===================================================
+``nebo_vwr.gds``                    the merged stream that sign-off reads, a copy of
+                                    ``$(BUILD_DIR)/nebo_vwr.gds``; the SRAM macros keep
+                                    the kit's abstracts, which have no layout inside
+``nebo_vwr.lef``                    abstract: outline, every pin on its layer and
+                                    edge, VDD and VSS on M9, blockages over the whole
+                                    outline on M1 to M8
+``nebo_vwr_SS.lib``, ``_TT``,       timing model of functional mode at each corner,
+``_FF``                             from that corner's SPEF
+``nebo_vwr_SS_arrival.tcl``,        mean clock arrival at the registers of each
+``_TT``, ``_FF``                    clock, and the early and late arrival of the
+                                    register nearest that mean, in ps from the pin
+``nebo_vwr.v``                      netlist of the final layout, every cell
+``nebo_vwr.sim.v``                  the same without tap, fill and decap cells, for
+                                    simulation
+``nebo_vwr_SS.spef``, ``_TT``,      parasitics extracted from the routed metal with
+``_FF``                             the platform's rules
+``nebo_vwr_func.sdc``,              constraints of each mode as the block is timed
+``nebo_vwr_shift.sdc``              behind the tree, written by the timer at SS
+=================================== ===================================================
 
-Estimates
+The platform's extraction rules hold one model, so the three SPEF files are
+equal. The SDC views hold the port budgets with their reference registers
+already chosen and need none of the project's Tcl. Times are in ps and loads
+in fF, in the SDC views and in the models.
+
+The models were written without the port drivers of the constraints,
+because a driving cell's delay would stand in every arc. Their delay arcs
+carry no derate and their setup and hold checks carry sign-off's 5%. A top
+must therefore derate the ``nebo_vwr`` cell by 5% like its own cells, and it
+gets no clock reconvergence credit across the block's clock pins. The models
+hold no power, and there is none for shift mode.
+
+``make views-check`` checks the views against the layout:
+
+- ``scripts/check_lef_pins.py`` compares every pin shape of the LEF with the
+  routed DEF (name, layer and position) and fails on any difference. Run
+  views: 1,983 pins of 1,983 matched.
+- ``harness/`` is a top that instantiates ``nebo_vwr`` from its LEF and
+  Liberty alone, with registers of its own on four ports. It times every port
+  against the budgets of the interface chapter at SS, TT and FF and fails on a
+  negative slack. Run views: every port met (see Port timing).
+
+``make views-check-self-test`` shows both checks failing, on an abstract with
+a moved pin and on a top whose registers are clocked at the block's pin. The
+whole set of views took 80 s to build at 4 threads (run views).
+
+Clocks
+------
+
+============ ======================= ========= ==================================
+Clock        Pin                     Frequency Source on the chip
+============ ======================= ========= ==================================
+``clk_line`` south edge, x 135.42 um 1.5 GHz   PHY cluster
+             on M5
+``clk_trc``  north edge, x 135.42 um 1.0 GHz   trace engine, asynchronous
+             on M5
+``pclk``     south edge, x 238.28 um 100 MHz   system APB, asynchronous
+             on M5
+============ ======================= ========= ==================================
+
+Pin places are those of run signoff-3. The block divides clk_line by 2 and by
+4 itself, so no port is timed to a divided clock. In shift mode every clock
+pin runs at 100 MHz and the dividers are bypassed.
+
+Insertion and skew as built, in ps from the clock pin (run signoff-3). The
+mean is sign-off's, with ``BUFx4_ASAP7_75t_R`` driving the pin, and the
+latest sink and skew come from the own clock report at the late derate:
+
+============= ============= ============= ============= ========== ========== ======= =======
+Clock         Mean, SS      Mean, TT      Mean, FF      Latest, SS Latest, FF Skew,   Skew,
+                                                                              SS      FF
+============= ============= ============= ============= ========== ========== ======= =======
+clk_line      323.9         249.6         210.0         370.7      241.7      30.7    27.2
+clk_half      325.9         251.5         211.9         366.9      240.2      34.2    26.5
+clk_quarter   339.9         259.5         215.7         373.3      238.9      21.5    16.8
+clk_trc       170.5         134.8         116.7         186.7      128.4      6.8     12.7
+pclk          62.8          46.9          39.0          68.8       43.1       1.7     2.2
+============= ============= ============= ============= ========== ========== ======= =======
+
+The limits are 380 ps of insertion on clk_line and 450 ps on the divided
+clocks, and 60 ps of skew in each domain. The latest sink and the skew at TT
+are in the release run record. The worst clock slew was 40.7 ps, at TT
+(run signoff-3). The arrival files of the Liberty view give the same means
+measured from the pin without a driver (run views: clk_line 312.9, 241.7 and
+203.4 ps at SS, TT and FF).
+
+Port timing
+-----------
+
+The budgets are given in the section Port timing of the interface chapter.
+They count from the mean clock arrival at the block's registers, so the chip
+must balance its registers on these ports to that arrival at each corner, as
+the arrival files give it. Sign-off checks that the block's port registers
+stand close to that mean. In run signoff-3 they were within 12.3 ps on
+clk_line (limit 33.3 ps), 4.4 ps on clk_trc and 0.8 ps on pclk at SS.
+
+Worst slack against the budgets, in ps, setup and hold, timed through the
+views by the harness (run views):
+
+=============== ============== ============= =============
+Ports           SS             TT            FF
+=============== ============== ============= =============
+link receive    97.9, 31.0     203.9, 20.1   259.9, 12.3
+link transmit   44.9, 67.7     154.7, 42.2   216.3, 25.2
+trace in        165.0, 46.5    254.9, 27.0   304.0, 14.8
+trace out       92.7, 109.3    221.5, 73.8   293.8, 49.3
+APB in          4453.9, 60.8   4719.2, 34.7  4864.7, 22.9
+APB out         4918.1, 146.6  5018.9, 93.7  5074.2, 63.7
+=============== ============== ============= =============
+
+Flat sign-off of the block reads more on the outputs (at SS, 100.0 ps of
+setup on ``tx_data[235]`` and 114.5 ps of hold on ``tx_data[77]``, run
+signoff-3), because it credits the clock path that the port register shares
+with the reference register inside the block. A register of the chip shares
+none of it.
+
+Resets
+------
+
+============== ================ ========== =====================================
+Reset          Minimum length   Clock      Release
+============== ================ ========== =====================================
+``line_rst_n`` 4 clk_line       clk_line   the line group leaves reset on the
+                                           41st rising clk_line edge after the
+                                           pin rises
+``trc_rst_n``  3 clk_trc        clk_trc    after its two-flop synchronizer
+``presetn``    2 pclk           pclk       after its two-flop synchronizer
+============== ================ ========== =====================================
+
+Each reset is active low, asserted asynchronously and released through its
+own synchronizer, so it may change at any time and the three need no order.
+What each does is given in the section Resets of the interface chapter.
+Software can poll ``STATUS`` bit 0 to learn that the line group is out of
+reset. The path from each reset pin to its synchronizer is bounded by one
+period of its clock, with 578 ps to spare for ``line_rst_n`` at SS (run
+signoff-3), and removal is not timed at the pins.
+
+Modes and scan
+--------------
+
+====== ============= =========== =============================================
+Mode   ``test_mode`` ``scan_en`` Clocks
+====== ============= =========== =============================================
+func   0             0           as in the clock table
+shift  1             1           every clock pin at 100 MHz, dividers bypassed
+====== ============= =========== =============================================
+
+Both mode pins are static and must be held in functional mode. The block has
+32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 28 hold
+the line, half and quarter flops and shift on clk_line, chain 29 the trace
+flops on clk_trc, and chains 30 and 31 the APB flops on pclk. In run
+signoff-3 the line chains held 627 or 628 flops, the trace chain 768 and the
+APB chains 44 each, and a shift simulation of the final netlist moved every
+bit through every chain. The macros are not scanned, and the flops that are
+not scanned are listed in the section Scan of the specification.
+
+Registers
 ---------
 
-The kit's SRAM views are typical only and abstract. Their timing is used at
-every corner with a 10% derate, so every path into or out of a macro is an
-estimate at SS and FF. Their power is not modelled, so the IR-drop result rests
-on 2.4 mW for each slot-buffer macro and 0.8 mW for each schedule macro. The
-macros' contents are not in the layout, so DRC and LVS inside them are not
-checked. The block's simulation models of the macros are the project's own.
+The APB register map, the access rules and the wait states are given in the
+section APB of the interface chapter. An access to the line group takes at
+most 9 wait states with pclk at 100 MHz and clk_line at 1.5 GHz.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V typical, and ground VSS. Its grid has
+M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, and M8 and M9
+carry power only. In run signoff-3 the mesh stripes were 1.6 um wide every
+10 um, with VDD and VSS 5 um apart. The M9 stripes run the full height of
+the core and are the block's supply pins (26 for VDD and 27 for VSS in that
+layout). The chip's grid must reach them on M9, because M1 to M8 are blocked
+over the whole block.
+
+Sign-off assumes a bump site for each rail on a 50 um grid, with VDD and VSS
+25 um apart in both directions (the specification, section Power grid). In
+run signoff-3 the M9 stripes under those bumps were fed at 72 points on VDD
+and 55 on VSS.
+
+========================================== ======================== ===========
+Figure                                     Value                    Run
+========================================== ======================== ===========
+power on the workload test, TT             288.2 mW                 signoff-3
+of which the macros                        241.1 mW                 signoff-3
+of which leakage                           6.3 mW                   signoff-3
+static IR drop, VDD                        3.86% (27.0 mV)          signoff-3
+static IR drop, VSS                        5.03% (35.2 mV)          signoff-3
+========================================== ======================== ===========
+
+The limit on the IR drop is 2.5% for each rail. The drop is worst in the
+macro rows along the north and south edges. The kit's SRAM views carry no
+characterized power, so the macro figures rest on the estimates in the
+limits (2.4 mW for each slot-buffer macro and 0.8 mW for each schedule
+macro) and on what the views state, and the total and the drop are
+estimates as well.
+
+Sign-off status
+---------------
+
+Run signoff-3 gave SIGNOFF FAIL, with 26 checks passed. The static IR drop
+failed on both rails, and DRC is open on markers of rule M4.S.2 that lie
+inside the kit's macro abstracts. Timing at every corner and mode, the
+clock tree, electrical limits, LVS, routing, power, the crossings and the
+equivalence of the final netlist passed. The block is not signed off, and
+the figures of the release are in its own run record.
+
+These are not covered by sign-off or by the views' checks:
+
+- the SRAM macros' contents, whose DRC and LVS are not checked, and their
+  timing and power, which come from the kit's typical views;
+- antennas, which sign-off reported as not applicable to this kit in run
+  signoff-3, and antenna data in the abstract, so a top's antenna check
+  cannot see the gates behind the block's pins;
+- a timing model of shift mode, and power in the models;
+- the SPEF, SDC and netlist views, which make does not check (read back
+  together by hand in run views, they gave slack within 6 ps of sign-off's
+  at SS).
