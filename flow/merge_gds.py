@@ -24,8 +24,7 @@ options.lefdef_config = lefdef
 layout = db.Layout()
 layout.read(def_file, options)
 
-# cell views from the kit's GDS replace the LEF abstracts; the macros have
-# no GDS and keep their abstracts
+# cell views from the kit's GDS replace the LEF abstracts
 for flavor in ("L", "R", "SL"):
     cells = db.Layout()
     cells.read(f"{platform}/gds/asap7sc7p5t_28_{flavor}_220121a.gds")
@@ -39,5 +38,13 @@ for flavor in ("L", "R", "SL"):
 missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fake")]
 if missing:
     print(f"cells without a view: {' '.join(sorted(missing)[:20])}")
+# The kit ships no layout for the macros, so their cells stay empty, as
+# black boxes known by their LEF pins. Streamed from the LEF, the abstract's
+# pins and supply bars would be judged as drawn metal (M4.S.2 inside every
+# slot-buffer and schedule macro).
+for cell in layout.each_cell():
+    if cell.name.startswith("fake"):
+        cell.clear()
+
 layout.write(gds_file)
 print(f"wrote {gds_file}")
