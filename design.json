@@ -54,7 +54,8 @@
       "+test=fabric",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=resets +seed=3 +verilator+rand+reset+1"
+      "+test=resets +seed=3 +verilator+rand+reset+1",
+      "+test=first_entry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,36 @@ Port                    Width  Dir   Clock       Function
 ``scan_out``            32     out   clk_line    scan chain outputs, low in the RTL
 ======================= ====== ===== =========== ====================================
 
+Port timing
+-----------
+
+Each budget is the time that the logic outside the block may take on a port
+in functional mode. It counts from the mean clock arrival at the block's
+registers of that clock, so the chip's registers on these ports must be
+clocked at that arrival. An input must not change before the arrival, and an
+output gives an outside register no hold time beyond it. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+============================================== =========== ===== ===========
+Ports                                          Clock       Dir   Budget
+============================================== =========== ===== ===========
+``rx_data``, ``rx_mark``                       clk_line    in    240 ps
+``tx_data``, ``tx_mark``                       clk_line    out   265 ps
+``trc_in``                                     clk_trc     in    550 ps
+``trc_out``                                    clk_trc     out   500 ps
+``paddr``, ``psel``, ``penable``, ``pwrite``,  pclk        in    4.5 ns
+``pwdata``
+``prdata``, ``pready``, ``pslverr``            pclk        out   4.5 ns
+``scan_in``, ``scan_out`` 0 to 13              clk_half    both  400 ps
+``scan_in``, ``scan_out`` 14 to 16             clk_quarter both  800 ps
+``scan_in``, ``scan_out`` 17 to 28             clk_line    both  200 ps
+``scan_in``, ``scan_out`` 29                   clk_trc     both  300 ps
+``scan_in``, ``scan_out`` 30 and 31            pclk        both  3 ns
+============================================== =========== ===== ===========
+
+In shift mode the link, trace and scan ports have 3 ns of the 10 ns shift
+period, and the APB ports keep 4.5 ns. The resets are not timed to a budget.
+
 Link words
 ----------
 
@@ -131,9 +161,11 @@ Outside a frame, a valid entry with frame start set opens a frame if the
 transmitter used the entry before it outside a frame and that entry was free
 or had bad parity, and if its count is not 0. Otherwise it is counted as a
 schedule error and ignored. The first entry that a transmitter uses after it
-starts never opens a frame and counts no error, because the entry before it was
-not used. Other valid entries outside a frame are
-ignored without a count, and a frame-start bit inside a frame is ignored.
+starts never opens a frame and counts no schedule error, because the entry
+before it was not used. Its parity is checked as in every other entry used, so
+bad parity there counts one parity error, and the entries before it count
+nothing. Other valid entries outside a frame are ignored without a count, and a
+frame-start bit inside a frame is ignored.
 
 A frame occupies the frame-start entry and the n - 1 entries after it. Its
 header carries the frame-start entry's write index and count. The frame ends
@@ -224,10 +256,11 @@ takes effect at a frame boundary.
   enable is cleared opens no frame and counts no schedule error.
 
 A stopped port is held in synchronous reset, so it is out of frame and its
-FIFOs are empty. Its line and half clock gates then close. ``PORT_STATUS``
-shows whether each side runs. A receiver reports stopped once the last slot of
-its last frame is written, and a transmitter once the last word of its last
-frame has left the pins.
+FIFOs are empty. Its line and half clock gates then close. A port that starts
+again after its gates have closed takes exactly as long to start as after a
+reset. ``PORT_STATUS`` shows whether each side runs. A receiver reports
+stopped once the last slot of its last frame is written, and a transmitter
+once the last word of its last frame has left the pins.
 
 APB
 ---
@@ -330,6 +363,11 @@ Reset          Minimum length   Effect
 Each reset is asserted asynchronously and released synchronously to its own
 clock. Resets act independently. With all three asserted together, the block
 comes up with every port stopped, L at 256 and the counters at zero.
+
+At power-up the reset sequence itself starts from an unknown state and may
+first finish a hold of up to eight clk_line cycles. Transmitters then send idle
+words from the 13th rising clk_line edge after the first assertion of
+``line_rst_n``, instead of the fifth.
 
 An APB access in flight when ``line_rst_n`` is asserted ends with ``pslverr``
 unless the line group had already answered it. A schedule write that ends so

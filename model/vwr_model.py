@@ -267,6 +267,7 @@ class Transmitter:
         self.counters = counters
         self.enabled = False
         self.running = False
+        self.fresh = False
         self.room = False
         self.opening = False
         self.remaining = 0
@@ -277,6 +278,7 @@ class Transmitter:
         self.enabled = enable
         if enable and not self.running:
             self.running = True
+            self.fresh = True
             self.room = False
             self.opening = False
 
@@ -289,6 +291,10 @@ class Transmitter:
         if not self.running:
             return ("idle",)
         fields = decode_entry(entry)
+        fresh = self.fresh
+        self.fresh = False
+
+        # the first entry after a start has its parity counted like any other
         if not fields["parity_ok"]:
             self.counters.count("parity_errors")
 
@@ -301,7 +307,7 @@ class Transmitter:
                     self.remaining = fields["count"]
                     self.crc = crc16_word(CRC16_INIT, header_word(fields["index"], fields["count"]))
                     self.counters.count("tx_frames")
-                elif self.enabled:
+                elif self.enabled and not fresh:
                     self.counters.count("schedule_errors")
             if self.remaining == 0:
                 self.room = not fields["valid"] or not fields["parity_ok"]
@@ -685,6 +691,22 @@ def self_test():
     fabric.transmitters[0].set_enable(True)
     fabric.run(8)
     check.equal("free entry in frame and count zero", fabric.counters[0]["schedule_errors"], 2)
+
+    # first entry after a start
+    fabric = Fabric(4)
+    fabric.schedules[0] = [make_entry() ^ 1, make_entry(1, 2, 7, True, True, 1), FREE_ENTRY, FREE_ENTRY]
+    fabric.transmitters[0].set_enable(True)
+    fabric.run(4)
+    check.equal("first entry parity counted", fabric.counters[0]["parity_errors"], 1)
+    check.equal("frame after a first entry with bad parity", fabric.counters[0]["tx_frames"], 1)
+    fabric = Fabric(4)
+    fabric.schedules[0] = [make_entry(1, 2, 7, True, True, 1), FREE_ENTRY, FREE_ENTRY, FREE_ENTRY]
+    fabric.transmitters[0].set_enable(True)
+    fabric.run(4)
+    check.equal("first entry opens nothing", fabric.counters[0]["tx_frames"], 0)
+    check.equal("first entry counts no schedule error", fabric.counters[0]["schedule_errors"], 0)
+    fabric.run(4)
+    check.equal("frame start on the next pass", fabric.counters[0]["tx_frames"], 1)
 
     # transmitter stops at a frame boundary
     fabric = Fabric(8)

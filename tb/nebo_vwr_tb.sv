@@ -676,7 +676,7 @@ module nebo_vwr_tb;
   task automatic power_up(input int line_periods, input int pclk_periods, input int trc_periods);
     #0.02;
     line_rst_n = 1'b0;
-    sb.idle_from = cyc + TX_IDLE_AFTER_LINE_RESET;
+    sb.idle_from = cyc + TX_IDLE_AFTER_POWER_UP;
     trc_rst_n = 1'b0;
     presetn = 1'b0;
     fork
@@ -1170,6 +1170,117 @@ module nebo_vwr_tb;
   task automatic wait_entry(input int entry);
     while (!sb.phase_known || sb.position(cyc + 1) != entry) begin
       @(negedge clk_line);
+    end
+  endtask
+
+  function automatic longint common_divisor(input longint a, input longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // first header of one output from a given cycle on
+  int header_watch_port = 0;
+  longint header_watch_from = -1;
+  longint header_seen_at = -1;
+
+  always @(negedge clk_line) begin
+    if (header_watch_from >= 0 && header_seen_at < 0 && cyc >= header_watch_from
+        && tx_mark[header_watch_port] === 1'b1) begin
+      header_seen_at = cyc;
+    end
+  end
+
+  // The first entry that a transmitter uses after it starts opens no frame and counts no
+  // schedule error, but its parity counts. In entries 0 to 127 free entries with bad parity
+  // alternate with one-slot frames, so one parity error comes before the first frame whichever
+  // entry the run starts on, and the rest of the design cycle is free. Every run starts and
+  // stops far from the ends of that span, so each count is exact. Enables are taken on
+  // clk_quarter edges, so runs start on entries of one parity, and the bad entries take the
+  // odd positions for two runs and the even ones for two more.
+  //
+  // The runs start at the same phase of every clock against the design cycle, because the line
+  // and pclk periods repeat their phases after a whole number of design cycles. A restart after a
+  // stop must then send its first header as many cycles after its enable as the first start did.
+  task automatic test_first_entry();
+    int o;
+    bit bad;
+    longint line_ps;
+    longint pclk_ps;
+    longint repeat_cycles;
+    longint anchor;
+    longint started;
+    int waited;
+    int delay[4];
+    o = 10;
+
+    line_ps = line_high_ps + line_low_ps;
+    pclk_ps = longint'($rtoi(pclk_ns * 1000.0 + 0.5));
+    repeat_cycles = pclk_ps / common_divisor(line_ps, pclk_ps);
+    if (repeat_cycles % 500 != 0 || repeat_cycles > 20000) begin
+      fail($sformatf("bench: clk_line and pclk repeat their phases only after %0d line cycles", repeat_cycles));
+      return;
+    end
+
+    wait_entry(2);
+    set_cycle_len(250);
+    if (!sb.phase_known) begin
+      fail("bench: the change of L leaves more than one design-cycle phase");
+    end
+    plan_clear(o);
+    load_plan(o, 250);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      if (trial % 2 == 0) begin
+        for (int e = 0; e < 128; e++) begin
+          bad = (e % 2) != (trial / 2);
+          if (bad) begin
+            write_entry(o, e, entry_word(1'b0, 0, 0, 0, 1'b0, 1'b0, 0) ^ 32'h1);
+          end else begin
+            write_entry(o, e, entry_word(1'b1, 3, e, e, 1'b1, 1'b1, 1));
+          end
+        end
+      end
+
+      if (trial == 0) begin
+        wait_entry(40);
+        anchor = cyc;
+      end else begin
+        started = anchor + repeat_cycles * ((cyc - anchor) / repeat_cycles + 1);
+        while (cyc < started) begin
+          @(negedge clk_line);
+        end
+      end
+      started = cyc;
+      header_watch_port = o;
+      header_seen_at = -1;
+      header_watch_from = started;
+      port_ctrl(o, 1'b0, 1'b1, 0, 0);
+      waited = 0;
+      while (header_seen_at < 0 && waited < 1000) begin
+        @(negedge clk_line);
+        waited++;
+      end
+      header_watch_from = -1;
+      delay[trial] = int'(header_seen_at - started);
+      if (trial % 2 == 1 && delay[trial] != delay[trial - 1]) begin
+        fail($sformatf("transmitter %0d: first header %0d cycles after the enable, %0d in the run before at the same clock phases",
+                       o, delay[trial], delay[trial - 1]));
+      end
+
+      wait_entry(128);
+      tx_enable(o, 1'b0);
+      tx_wait_stopped(o);
+      check_counters(o);
+      for (int k = CNT_PARITY; k <= CNT_SCHEDULE; k++) begin
+        if (sb.count_min[o][k] != sb.count_max[o][k]) begin
+          fail($sformatf("bench: %s of output %0d not exactly known", counter_name(k), o));
+        end
+      end
     end
   endtask
 
@@ -2007,6 +2118,7 @@ module nebo_vwr_tb;
       "fabric": test_fabric();
       "enables": test_enables();
       "resets": test_resets();
+      "first_entry": test_first_entry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -10,6 +10,9 @@ package vwr_tb_pkg;
   localparam int FIRST_ENTRY_CYCLE = 18;
   localparam int RESET_SEQUENCE = 41;
   localparam int TX_IDLE_AFTER_LINE_RESET = 5;
+  // from an unknown state the reset sequence can spend eight edges in its hold before it clears
+  // release_line, and a closed port gate opens one edge after line_rst
+  localparam int TX_IDLE_AFTER_POWER_UP = 13;
   localparam int LINE_GBPS = 48;
   localparam int HISTORY_KEEP = 32;
   localparam int MESSAGE_LIMIT = 40;
@@ -559,7 +562,8 @@ package vwr_tb_pkg;
 
     // Walks the entries of output o that a transmitter outside a frame uses from pin time first
     // up to last, by the frame rules of the schedule, and returns the time of the entry that opens
-    // a frame, or -1. The first entry after a start (fresh) opens nothing and counts nothing.
+    // a frame, or -1. The first entry after a start (fresh) opens nothing and counts no schedule
+    // error, but its parity counts.
     // Errors of entries before split are certain, the others may or may not be counted.
     function longint outside_walk(input int o, input longint first, input longint last, input bit fresh,
                                   input longint split, ref int parity[2], ref int schedule_errors[2]);
@@ -573,6 +577,9 @@ package vwr_tb_pkg;
         entry = schedule[o][position(t)];
         late = t >= split;
         if (fresh && t == first) begin
+          if (!parity_ok(entry)) begin
+            parity[late]++;
+          end
           previous_free = !entry[ENTRY_VALID] || !parity_ok(entry);
         end else if (!parity_ok(entry)) begin
           parity[late]++;
