@@ -18,17 +18,16 @@ set apb_period 10000.0
 create_clock -name clk_line -period $line_period [get_ports clk_line]
 
 # clk_half and clk_quarter
-# Generated clocks on the buffers behind the divide-by-2 and divide-by-4
-# flops in clock_gen, since the tree builder cannot start at a divider's own
-# output. In shift mode the bypass muxes pass the line branch instead, so
+# Generated clocks at the outputs of the divide-by-2 and divide-by-4 flops in
+# clock_gen. In shift mode the bypass muxes pass the line branch instead, so
 # the divided clocks do not exist there.
 if {$mode eq "func"} {
-    # divide-by-2 flop and its buffer
+    # divide-by-2 flop
     create_generated_clock -name clk_half -source [get_ports clk_line] -divide_by 2 \
-        [get_pins clocks.u_half_buf/Y]
-    # divide-by-4 flop and its buffer
+        [get_pins clocks.u_half_flop/QN]
+    # divide-by-4 flop
     create_generated_clock -name clk_quarter -source [get_ports clk_line] -divide_by 4 \
-        [get_pins clocks.u_quarter_buf/Y]
+        [get_pins clocks.u_quarter_flop/QN]
 }
 
 # clk_trc
@@ -124,10 +123,20 @@ port_budget pclk 4500 4500 \
     [get_ports {paddr[*] psel penable pwrite pwdata[*]}] [get_ports {prdata[*] pready pslverr}]
 
 # scan chains, 30% of the period of each chain's clock
-# Chains 0 to 28 hold the line group, chain 29 the clk_trc flops and chains
-# 30 and 31 the pclk flops.
-port_budget clk_line [expr {0.3 * $line_period}] [expr {0.3 * $line_period}] \
-    [bus_ports scan_in 0 28] [bus_ports scan_out 0 28]
+# In functional mode chains 0 to 13 hold clk_half flops, 14 to 16 clk_quarter
+# flops and 17 to 28 clk_line flops; in shift mode these all run on the line
+# branch. Chain 29 holds the clk_trc flops and chains 30 and 31 the pclk flops.
+if {$mode eq "func"} {
+    port_budget clk_half [expr {0.6 * $line_period}] [expr {0.6 * $line_period}] \
+        [bus_ports scan_in 0 13] [bus_ports scan_out 0 13]
+    port_budget clk_quarter [expr {1.2 * $line_period}] [expr {1.2 * $line_period}] \
+        [bus_ports scan_in 14 16] [bus_ports scan_out 14 16]
+    port_budget clk_line [expr {0.3 * $line_period}] [expr {0.3 * $line_period}] \
+        [bus_ports scan_in 17 28] [bus_ports scan_out 17 28]
+} else {
+    port_budget clk_line [expr {0.3 * $line_period}] [expr {0.3 * $line_period}] \
+        [bus_ports scan_in 0 28] [bus_ports scan_out 0 28]
+}
 port_budget clk_trc [expr {0.3 * $trace_period}] [expr {0.3 * $trace_period}] \
     [bus_ports scan_in 29 29] [bus_ports scan_out 29 29]
 port_budget pclk [expr {0.3 * $apb_period}] [expr {0.3 * $apb_period}] \

@@ -104,9 +104,13 @@ before sign-off.
      - The macros' 50 ps input hold, valid at every corner, failed at about
        3,700 pins at FF, and repair would crowd 7 um channels.
      - moderate
-     - Macro clock pins are tapped about 30 ps early, channels are at least
-       8 um, and the hold buffers are counted.
-     - FF hold report after the clock tree trial, with the repair cell count
+     - Macro read and write clock pins are tapped two tree levels above
+       their leaves, behind a buffer of their own, which puts them -5.8 to
+       39.7 ps (clk_half) and 17.9 to 33.0 ps (clk_quarter) ahead of their
+       clock's registers at SS rather than about 30 ps for every macro;
+       channels are 8.12 um, and the hold buffers are counted by class:
+       1,376 of the layout's 7,551 serve macro inputs.
+     - FF hold report of the release run, ``make hold-buffers``
    * - DR-12
      - Placed R0 and MY in the south row, the slot-buffer macros' data pins
        faced the die edge.

@@ -26,8 +26,9 @@ only its own corner loaded.
 File                                Contents
 =================================== ===================================================
 ``nebo_vwr.gds``                    the merged stream that sign-off reads, a copy of
-                                    ``$(BUILD_DIR)/nebo_vwr.gds``; the SRAM macros keep
-                                    the kit's abstracts, which have no layout inside
+                                    ``$(BUILD_DIR)/nebo_vwr.gds``; the SRAM macros'
+                                    cells are empty, as the kit ships no layout for
+                                    them, and are known by their LEF pins
 ``nebo_vwr.lef``                    abstract: outline, every pin on its layer and
                                     edge, VDD and VSS on M9, blockages over the whole
                                     outline on M1 to M8

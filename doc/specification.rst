@@ -147,9 +147,10 @@ Clock           Source                          Period     Setup            Hold
 The setup uncertainty is 3% of each period. In shift mode every clock runs at
 100 MHz with 300 ps.
 
-The divided clocks are generated clocks defined on the buffer after each
-divider flop, because the tree builder cannot start at the flop's own output.
-Both are edge-aligned with clk_line. The divide-by-4 flop toggles at the
+The divided clocks are generated clocks defined at the outputs of their
+divider flops. The tree builder cannot start a tree at a flop's own output,
+so for the clock-tree step alone the flow defines them again at the buffers
+behind the flops. Both are edge-aligned with clk_line. The divide-by-4 flop toggles at the
 clk_line edges on which clk_half rises, so clk_half and clk_quarter rise
 together, and both are low in one divider state only. Every crossing among
 clk_line, clk_half and clk_quarter is timed as synchronous. A multicycle path
@@ -166,35 +167,47 @@ trunks run on M6 and M7.
 
 The trees are built to one latency target. Insertion is at most 380 ps on
 clk_line and 450 ps on the divided clocks from the clk_line pin, skew is at
-most 60 ps in each domain, and the launch-to-capture arrival spread at every
-ratio-crossing flop pair is at most 60 ps at SS and FF. The insertion budget
-at SS is:
+most 60 ps over the registers of each domain, and the launch-to-capture
+arrival spread at every ratio-crossing flop pair is at most 60 ps at SS and
+FF. The insertion budget at SS, beside the latest clk_line sink of the
+released layout (late derate, sign-off's parasitics), is:
 
-=========================================================== ======
-Segment, clk_line pin to the farthest sink                  ps
-=========================================================== ======
-trunk from the pin to ``clock_gen``, about 100 um            50
-divider flop and buffer, or the matched delay, then the mux  120
-distribution to the farthest sink, about 240 um              110
-clock gate and leaf buffer                                   50
-sum                                                          330
-with 5% derate                                               347
-=========================================================== ======
+=============================================== ======= ==========
+Segment, clk_line pin to the latest sink        Budget  Measured
+=============================================== ======= ==========
+pin to the trunk buffer's output                50      30
+trunk to ``clock_gen``, about 85 um             (above) 12
+divider flop and buffer, or the matched delay,  120     104
+then the mux
+distribution to the clock gate                  110     82
+clock gate and the tree below it to the leaf    50      145
+sum, with 5% derate                             347     374
+=============================================== ======= ==========
 
-This leaves 33 ps on clk_line and 103 ps on the divided clocks. A half-rate
-to line-rate crossing has one 667 ps cycle, so after the 20 ps uncertainty and
-the 60 ps spread its path may take 587 ps at SS. The same spread and the 8 ps
-hold uncertainty must be covered by the shortest crossing path at FF.
+The tree builder reaches the registers in seven buffer levels from the mux,
+three of them below a clock gate, and its leaves with few sinks use BUFx4 and
+BUFx6f cells on long wires. Its own options (buffer sizes, cluster sizes,
+slew aims, gate copies) and a top of placed buffers feeding eight regions did
+not bring the latest sink below 379 ps on the released placement (run record
+``closure``). The ECO stage therefore turns the tree buffers within two
+levels of each clock's latest sinks into BUFx16f, which took clk_line's
+latest sink from 381.0 to 374.5 ps. The 20 ps margin below the limit that
+the closure plan asked for is not reached.
+
+A half-rate to line-rate crossing has one 667 ps cycle, so after the 20 ps
+uncertainty and the 60 ps spread its path may take 587 ps at SS. The same
+spread and the 8 ps hold uncertainty must be covered by the shortest crossing
+path at FF.
 
 The macros' views are typical only, and their 50 ps hold on every input holds
-at every corner. The plan taps the macro clock pins about 30 ps early, inside
-the skew limit. The flow hangs each one level up the tree, behind a buffer of
-its own. Before the clock generator's feed buffers were removed, the clock-tree
-step's estimate put the macros 21 to 26 ps ahead of the registers of their
-old leaf; in the layout that was signed off (run signoff-3) it puts them 12 to
-13 ps after them, so the early tap is not reached and hold repair covers the
-macros' inputs instead. This is an open item. The hold buffers are counted in
-the placed cells and given room in the pin channels.
+at every corner, so the macros' read and write clock pins are tapped ahead of
+their registers. The clock-tree step hangs each one two tree levels above its
+leaf, behind a BUFx16f of its own. In the released layout the macros lead the
+mean of their clock's registers by -5.8 to 39.7 ps on clk_half and 17.9 to
+33.0 ps on clk_quarter at SS. Taken further up, the buffers' wires loaded the
+upper nets and made the whole clk_half and clk_quarter trees later. The macro
+inputs still take hold buffers (see the hold buffer count in the release run
+record), which the pin channels have room for.
 
 Clock gates are coarse, one for each port's line logic and one for its half
 logic, so a stopped port stops its clocks without changing tree balance. The
@@ -298,20 +311,29 @@ shift  ``test_mode`` 1,  every clock port at 100 MHz, dividers bypassed
 Scan
 ----
 
-Scan uses 32 chains, stitched by location after the first global placement.
-Each chain holds flops of one clock group. The line, half and quarter domains
-form one group, because all three run from clk_line in shift mode with the
-same root delay. At about 27,500 flops the chains are:
+Scan uses 32 chains, stitched by location after the first global placement
+and ordered again behind the clock tree. Each chain holds flops of one clock.
+The line, half and quarter domains all run from clk_line in shift mode, but
+in functional mode a shift link between two of them is hold-checked against
+trees that part at the clock generator. Mixed chains took about 3,900 hold
+buffers for such links on the signoff-3 layout, so these clocks have chains
+of their own. The chain counts follow the flop counts:
 
 ========== ============================ ======= ======================
-Chains     Group                        Flops   Flops per chain
+Chains     Clock                        Flops   Flops per chain
 ========== ============================ ======= ======================
-0 to 28    clk_line, half, quarter      25,500  about 880
+0 to 13    clk_half                     8,807   about 630
+14 to 16   clk_quarter                  1,758   about 590
+17 to 28   clk_line                     7,748   about 650
 29         clk_trc                      768     768
-30 and 31  pclk                         1,200   about 600
+30 and 31  pclk                         88      44
 ========== ============================ ======= ======================
 
-The longest chain shifts in about 8.8 us at 100 MHz. The clock gates pass
+Behind the clock tree each chain keeps its flops but takes them leaf by leaf,
+so that consecutive flops share a leaf buffer or clock gate wherever the
+chain allows, and a shift link joins two leaves only where the chain moves on.
+
+The longest chain (clk_trc, 768 flops) shifts in about 7.7 us at 100 MHz. The clock gates pass
 their clocks when ``test_mode`` is 1. These flops are not scanned:
 
 ============================== ======= ====================================
@@ -401,21 +423,59 @@ mainly horizontal wiring instead of sharing its channels.
 Power grid
 ----------
 
-The standard cell rows have M1 and M2 rails. Straps on M5, M6 and M7 connect
-the rails to an M8 and M9 mesh, and the M5 straps also meet the macros' M4
-supply pins, which run across each macro. Over the macro rows the M5 pairs
-are at most 4.18 um apart, so every slot-buffer macro meets at least two.
-Supply enters at bump sites on a 50 um grid for each rail, with VDD and VSS
-offset by 25 um in both directions, and sign-off takes them as source points.
-The M8 and M9 stripes of each rail run through its bumps, so no point of the
-core is more than 35 um from a bump of each rail.
+The workload draws 288 mW at TT (run signoff-3), 411 mA on each rail. The
+macros take 241 mW of it, 84%, by the Liberty models and the estimates in the
+limits (2.4 mW for each slot-buffer macro and 0.8 mW for each schedule macro,
+since the macro views carry none). Sequential cells take 26 mW, the clock
+network 16 mW and the rest of the logic 6 mW. The current is therefore
+densest in the two slot-buffer rows along the north and south edges.
 
-The static IR drop limit is 2.5% per rail, 17.5 mV at the typical 0.7 V, and
-the whole budget belongs to this level, because it has no hierarchy. The
-macros draw 3.4 mA each (slot buffer, 2.4 mW) and 1.1 mA each (schedule,
-0.8 mW), 128 mA in all. These powers are estimates, because the macro views
-carry none. The kit gives M8 and M9 no resistance, so the drop is known only
-from the sign-off measurement.
+Supply enters at bump sites on a 50 um grid for each rail, with VDD and VSS
+offset by 25 um in both directions, and sign-off takes them as feed points
+(``signoff/power_sources.toml``, written from the grid's DEF by
+``scripts/power_sources.py``). A bump pad is 16 um across, and every M9
+stripe of the rail under it gets feed points at the pad's centre row and
+6 um above and below it.
+
+================ ======================================= ==========================
+Layer            Shapes                                  Purpose
+================ ======================================= ==========================
+M1, M2           0.018 um rails on every row             cells
+M5               0.12 um, every 5.4 um                   rails to M6
+M6               0.288 um, every 5.4 um                  core
+M7               0.544 um, every 10.8 um                 core
+M8, M9           2 um, every 6 um, 1 um gap              mesh, power only
+M5 over slots    0.12 um, every 1.08 um                  slot-buffer M4 bars
+M6, M7 over      0.544 um, every 4.32 um                 slot-buffer current
+slots
+M5 over          0.12 um, every 2.16 um                  schedule M4 bars
+schedules
+================ ======================================= ==========================
+
+The static drop limit is 2.5% per rail, 17.5 mV at 0.7 V, and the whole
+budget belongs to this level. The grid was sized from the drop map of run
+signoff-3, which read 3.86% on VDD and 5.03% on VSS with 1.6 um M8 and M9
+stripes every 10 um and only M5 over the macros. Its worst drop, 20 to 35 mV,
+lay in the slot-buffer rows, and the centre band read 5 to 13 mV. Solving that
+grid with one group of layers made ideal at a time showed where the drop
+sits: ideal M8 and M9 removed 53% (VDD) and 73% (VSS) of it, ideal M5 to M7
+62% and 71%, ideal M1 to M4 only 15% and 11%, and ideal vias 13% and 11%.
+The drop is the lateral spread of the current from the bumps, on M5 to M9.
+
+The mesh therefore uses the kit's widest M8 and M9 stripe with the 1 um gap
+that wide metal needs, so each rail has a third of each layer (against 16%
+before), and two or three stripes of each rail lie under each pad. Over the
+slot buffers, M6 and M7 straps of the widest size those layers allow (0.544
+um, the largest width in their width tables) every 4.32 um take a quarter of
+each layer for each rail, and M5 straps every 1.08 um meet every M4 supply
+bar of the macro. M6 and M7 straps every 2.16 um would have taken the drop
+down by only another 0.16 (VDD) and 0.41 (VSS) points for twice the metal,
+and heavier metal over the schedule columns crowded the crossbar's routes to
+132% of capacity beside the west column, so the schedule macros keep M5
+straps alone. The solver put the drop of the new grid at 1.34%
+on VDD and 1.80% on VSS on a trial layout, against 4.58% and 5.60% for the
+signoff-3 layout by the same solver, which reads higher than sign-off; the
+sign-off figures are given in the release run record.
 
 Routing and cells
 -----------------

@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 unset_dont_touch $clock_gates
 
+# The divided clocks are defined at their divider flops, but the tree builder
+# cannot start at a flop's own output. For this step they are defined again
+# at the buffers behind the flops, and the constraints are read afresh below.
+foreach {clock divider buffer} {clk_half 2 clocks.u_half_buf/Y clk_quarter 4 clocks.u_quarter_buf/Y} {
+    delete_generated_clock [get_clocks $clock]
+    create_generated_clock -name $clock -source [get_ports clk_line] -divide_by $divider [get_pins $buffer]
+}
+
 # tree of SLVT buffers from clock_gen
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
@@ -111,13 +119,16 @@ proc rise_arrival {pin} {
     return ""
 }
 
-# macro clock pins one level up
-# The macros' views hold every input 50 ps after the clock at every corner.
-# Each macro clock pin leaves its leaf net for the input net of the leaf
-# buffer that drove it, behind a BUFx16f of its own, so the macro is clocked
-# within about 15 ps of the registers of its region. Hung straight on the
-# upper net, the 25 fF pins slowed its driver and every register below it
-# by up to 150 ps.
+# macro clock pins ahead of their registers
+# The macros' views hold every input 50 ps after the clock at every corner,
+# and their write data comes straight from staging flops, so the read and
+# write clock pins are tapped ahead of the registers of their leaf: each pin
+# leaves its leaf for the net two tree buffers up, behind a BUFx16f of its
+# own. Hung straight on an upper net, the 25 fF pins slowed its driver and
+# every register below it by up to 150 ps. Taken a third level up, the
+# buffers' long wires on the upper nets made the whole clk_half and
+# clk_quarter trees 45 and 220 ps later by the placement estimate.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -129,28 +140,55 @@ foreach inst [$block getInsts] {
             continue
         }
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[get_property [get_pins $pin] is_register_clock]} {
+        if {[llength [get_property [get_pins $pin] clocks]]} {
             lappend macro_clocks [list $iterm $pin]
         }
+    }
+}
+
+# input net of the tree buffer that drives a net, or NULL
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return NULL
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set leaf_arrivals {}
+foreach entry $macro_clocks {
+    lassign $entry iterm pin
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set leaf_arrivals $pin [rise_arrival [pin_name $driver]]
     }
 }
 set leaf_pins {}
 set macro_groups {}
 foreach entry $macro_clocks {
     lassign $entry iterm pin
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set leaf_net [$iterm getNet]
+    set driver [$leaf_net getFirstOutput]
+    set upper [tree_parent $leaf_net]
+    if {$upper ne "NULL" && [tree_parent $upper] ne "NULL"} {
+        set upper [tree_parent $upper]
+    }
+    if {$upper eq "NULL"} {
         continue
     }
-    dict set leaf_pins $pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            $iterm disconnect
-            $iterm connect [$input getNet]
-            dict lappend macro_groups "[[$iterm getInst] getName] [[$input getNet] getName]" $pin
-            break
-        }
-    }
+    dict set leaf_pins $pin [pin_name $driver]
+    $iterm disconnect
+    $iterm connect $upper
+    dict lappend macro_groups "[[$iterm getInst] getName] [$upper getName]" $pin
 }
 set index 0
 dict for {key pins} $macro_groups {
@@ -158,11 +196,27 @@ dict for {key pins} $macro_groups {
         -buffer_name macro_clock_$index -net_name macro_clock_$index
     incr index
 }
-puts "cts: [dict size $leaf_pins] of [llength $macro_clocks] macro clock pins moved up, behind $index buffers"
+puts "cts: [dict size $leaf_pins] of [llength $macro_clocks] macro clock pins moved two levels up, behind $index buffers"
+
+# leaf buffers that drove only macros go, with their nets
+set removed 0
+foreach pin [lsort -unique [dict values $leaf_pins]] {
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$iterm getInst]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "cts: $removed leaf buffers without loads removed"
 
 # long clock nets on M6 and M7
 # The clock networks are walked from the clock ports through every cell
-# that is not a register or macro; nets that span over 60 um are trunks.
+# that is not a register or macro, clock gates included; nets that span over
+# 60 um are trunks. Below a gate, a port's tree reached flops that the
+# placer had drawn 120 um away, and on the lower layers that branch set
+# clk_line's latest sink.
 set block [ord::get_db_block]
 set pending [lmap port {clk_line clk_trc pclk} { [$block findBTerm $port] getNet }]
 set seen {}
@@ -180,7 +234,8 @@ while {[llength $pending]} {
     }
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} {
+        set gate [string match ICG* [$master getName]]
+        if {[$iterm isOutputSignal] || ([$master isSequential] && !$gate) || [$master isBlock]} {
             continue
         }
         foreach out [[$iterm getInst] getITerms] {
@@ -203,10 +258,9 @@ estimate_parasitics -placement
 report_clock_skew > $results/reports/5_cts_skew.txt
 report_clock_latency -corner slow > $results/reports/5_cts_latency.txt
 set out [open $results/reports/5_cts_macro_clocks.txt w]
-dict for {pin leaf} $leaf_pins {
+dict for {pin leaf} $leaf_arrivals {
     set macro [rise_arrival $pin]
-    set registers [rise_arrival $leaf]
-    puts $out [format "%-50s %7.1f ps, its old leaf %7.1f ps, early by %6.1f ps" $pin $macro $registers [expr {$registers - $macro}]]
+    puts $out [format "%-50s %7.1f ps, its old leaf %7.1f ps, early by %6.1f ps" $pin $macro $leaf [expr {$leaf - $macro}]]
 }
 close $out
 repair_timing -setup -setup_margin 10

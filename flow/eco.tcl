@@ -44,6 +44,50 @@ foreach inst [$block getInsts] {
 
 # repair at both corners
 global_route -start_incremental -allow_congestion
+
+# latest clock sinks
+# The latest registers of each ratio clock hang on weak leaf and branch
+# buffers (BUFx4 or BUFx6f driving long leaf wires), which set the insertion
+# delay. The tree buffers within two levels of the sinks in the latest third
+# of the span from the mean to the latest arrival become BUFx16f.
+set upsized {}
+foreach clock {clk_line clk_half clk_quarter} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set latest [lindex $arrivals end 0]
+    set sum 0.0
+    foreach item $arrivals {
+        set sum [expr {$sum + [lindex $item 0]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set threshold [expr {$latest - ($latest - $mean) / 3.0}]
+    foreach item $arrivals {
+        if {[lindex $item 0] < $threshold} {
+            continue
+        }
+        set pin [lindex $item 1]
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$driver eq ""} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            if {![regexp {^BUFx(4|6f|8)_ASAP7_75t_SL$} [get_property $cell ref_name]]} {
+                break
+            }
+            if {[get_full_name $cell] ni $upsized} {
+                replace_cell $cell BUFx16f_ASAP7_75t_SL
+                lappend upsized [get_full_name $cell]
+            }
+            set pin [get_pins -of_objects $cell -filter "direction == input"]
+        }
+    }
+}
+
+puts "eco: [llength $upsized] clock tree buffers of the latest sinks upsized"
 repair_design
 repair_timing -setup -setup_margin 5
 

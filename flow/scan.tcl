@@ -73,10 +73,10 @@ proc swap_scan_flops {} {
     puts "scan: $swapped flops swapped, [llength $kept] kept: $kept"
 }
 
-# clock group of every scan flop: the line group, clk_trc or pclk
+# clock of every scan flop: clk_line, clk_half, clk_quarter, clk_trc or pclk
 proc scan_groups {} {
     set groups {}
-    foreach {group clocks} {line {clk_line clk_half clk_quarter} trace {clk_trc} apb {pclk}} {
+    foreach {group clocks} {line clk_line half clk_half quarter clk_quarter trace clk_trc apb pclk} {
         set present [get_clocks -quiet $clocks]
         if {![llength $present]} {
             continue
@@ -132,8 +132,9 @@ proc first_stage {name groups} {
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] isSequential]} {
-            set source [$inst getName]
-            return [expr {![dict exists $groups $source] || [dict get $groups $source] ne [dict get $groups $name]}]
+            set source [string map {\\ {}} [$inst getName]]
+            set own [string map {\\ {}} $name]
+            return [expr {![dict exists $groups $source] || [dict get $groups $source] ne [dict get $groups $own]}]
         }
         if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             return 0
@@ -177,8 +178,20 @@ proc stitch_scan_chains {chain_file} {
         dict lappend members $group $name
     }
 
-    # chains 0 to 28 for the line group, 29 for clk_trc, 30 and 31 for pclk
-    set plan {line {0 29} trace {29 1} apb {30 2}}
+    # The three ratio clocks share a synchronous line group, but a shift
+    # link from one to another is still hold-checked against two trees that
+    # part at the clock generator, which cost about 3,900 hold buffers. Each
+    # chain therefore keeps to one clock.
+    set line_groups {}
+    dict for {name group} $groups {
+        dict set line_groups [string map {\\ {}} $name] [expr {$group in {line half quarter} ? "line" : $group}]
+    }
+
+    # chains 0 to 13 for clk_half, 14 to 16 for clk_quarter, 17 to 28 for
+    # clk_line, in proportion to their flops (8,807, 1,758 and 7,748), 29
+    # for clk_trc, 30 and 31 for pclk; the constraints time each scan port
+    # with its chain's clock
+    set plan {half {0 14} quarter {14 3} line {17 12} trace {29 1} apb {30 2}}
     set report [open $chain_file w]
     foreach {group span} $plan {
         if {![dict exists $members $group]} {
@@ -188,7 +201,7 @@ proc stitch_scan_chains {chain_file} {
         set index $base
         foreach chain [order_chains [dict get $members $group] $count] {
             for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
-                if {![first_stage [lindex $chain $last] $groups]} {
+                if {![first_stage [lindex $chain $last] $line_groups]} {
                     break
                 }
             }

@@ -1,0 +1,138 @@
+closure: IR drop, clock trees, hold and DRC after signoff-3
+============================================================
+
+This record covers the trial layouts between run signoff-3 and the release
+run. Each trial is the flow of the working tree at 8 threads unless noted, and
+its clock figures are the own clock report on sign-off's parasitics of that
+layout (``signoff run --only parasitics``). The release run record gives the
+figures of the signed layout.
+
+Static IR drop
+--------------
+
+Sign-off's power check of signoff-3 gave 288.2 mW at TT on the workload::
+
+    group            mW      share
+    macros           241.1   84%     Liberty internal power and the limits' estimates
+    sequential       25.7    9%
+    clock network    15.9    6%
+    combinational    5.5     2%
+    hold buffers     0.08    (from power/instances.tsv of signoff-4)
+
+Sign-off's drop map of signoff-3 (worst drop in mV in 15 um squares, VSS,
+north at the top, three rows of thirteen shown)::
+
+    y 180   8   9  17  21  24  23  25  22  25  23  22  24   0  21  23  21   9   8
+    y  90   6   6   7   0  13   7   8   7   7   6   7   8   9   8   0   7   5   5
+    y   0  17  19  25  28  31  30  35  31  35  32  31  33   0  32  29  28  19  17
+
+The drop sat in the slot-buffer rows along the north and south edges (20 to
+35 mV), against 5 to 13 mV in the centre band and the port bands. Sign-off's
+IR script was solved again in the layout tool on the signoff-3 database with
+its powers and feed points, once as it stands and once with each group of
+layers made ideal (0.001 ohm)::
+
+    case                    VDD %   VSS %
+    as built                4.58    5.60    (sign-off read 3.86 and 5.03)
+    M8, M9 and V7, V8 ideal 2.14    1.50
+    M5 to M7, V4 to V6 ideal 1.72   1.63
+    M1 to M4 ideal          3.91    4.99
+    all vias ideal          3.98    4.97
+
+The drop is the lateral spread from the bumps on M5 to M9. Grids tried on the
+frozen floorplan, with the macros' power alone (the same solver)::
+
+    grid                                                     VDD %   VSS %
+    signoff-3                                                3.85    4.88
+    M8, M9 2 um every 6 um                                   1.85    2.29
+    and M5 0.12 every 1.08, M6 0.288 and M7 1.0 over macros  1.16    1.47
+    and M5 0.12 every 1.08, M6 and M7 0.544 every 2.16       1.14    1.29
+    the same over slot buffers only, M6 and M7 every 4.32    1.30    1.70
+
+M7 1.0 um breaks M7's width table (0.544 at most), so those rows only showed
+the trend. With M6 and M7 every 2.16 um over every macro, the layout's global
+route put 2,058 to 3,044 gcell edges over capacity (132% beside the west
+schedule column) and setup at global route read -154 ps, so the schedule
+macros kept M5 alone and the slot buffers took M6 and M7 every 4.32 um (commit
+1927c5c). On a trial layout with that grid the solver, with all cells and
+signoff-3's powers, read 1.34% on VDD and 1.80% on VSS.
+
+Clock trees
+-----------
+
+Segments of the latest clk_line sink of the trial layout at SS, late derate,
+from sign-off's parasitics (ps)::
+
+    clk_line pin to the trunk buffer's output    30.4
+    trunk wire, matched delay and mux            116.2   (trunk wire about 12)
+    mux to the clock gate, three buffers    105.1
+    clock gate                              26.8
+    gate to the register, three buffers     102.3
+    latest sink                             380.8
+
+On the divided branch the divider flop takes 60.6 ps, its buffer 26.4 ps and
+the mux 25.8 ps, so the matched delay cannot be shortened. The tree from the
+mux to the registers took 235 ps in seven buffer levels
+against the 160 ps budgeted in the specification. The tree builder's own
+options were tried at the clock-tree step on one placement, by the
+placement estimate (latest / mean clk_line sink, ps)::
+
+    buffers x4 to x16f, clusters 24 in 40 um (the flow)    401.6 / 387.9
+    buffers x8 to x16f                                     394.7 / 379.0
+    and clusters 32 in 50 um                               411.4 / 397.3
+    and clusters 16 in 25 um                               406.5 / 388.8
+    and clock gates ICGx8DC                                411.5 / 398.1
+    and leaf slew aim 50 ps / 65 ps                        393.3 / 407.1 (latest)
+    and gate copies allowed                                394.7 (no change)
+    and buffers x12f to x24                                406.2 / 391.9
+
+A built top (a BUFx24 at the centre, BUFx24 at the middle of each half and a
+BUFx16f in each of eight regions, the builder growing the trees below with
+-clk_nets) made the builder's trees 230 ps apart (clk_line 237 to 605 ps), and
+was dropped. With sign-off's parasitics, the same placement gave the latest
+clk_line sink at 379.4 to 384.6 ps for every setting tried (buffer lists,
+macro taps one or two levels up, leaf upsizing at the tree step); the trees
+of signoff-3 read 370.7 ps. The latest sinks hang on BUFx4 and BUFx6f leaves
+with long wires, so the ECO stage now turns the tree buffers within two
+levels of the sinks in the latest third of each clock's spread into BUFx16f.
+
+Hold
+----
+
+Hold buffers by the class of endpoint they serve (``make hold-buffers``, FF)::
+
+    class              signoff-3   trial (commit of this record)
+    macro inputs       1,862       1,376
+    scan shift links   4,773       585
+    ratio crossings    2,520       4,101
+    ports              939         926
+    other              155         563
+    total              10,249      7,551   of 117,462 and 115,506 placed cells
+
+On signoff-3, 2,491 of 2,548 scan links between two ratio clocks needed hold
+buffers (3,962 in all): such a link is checked against two trees that part at
+the clock generator, with 2.8 ps of common path credit. The chains now keep to
+one clock each and are ordered leaf by leaf behind the tree. Buffers serving
+a scan link and a functional crossing used to count as scan links, so the
+ratio-crossing count rose while the total fell by 2,698. The remaining
+crossing buffers (3,358 clk_half to clk_line) pay the 5% derate on the
+unshared trees: at FF the registers' mean early and late arrivals are 263 and
+305 ps on both clocks.
+
+The macros' write clock pins were never moved up the tree (only the read
+clocks were found by the old selection, since a write clock has no arc to an
+output); both now are, two tree levels up behind a BUFx16f. At SS the macros
+then lead their clock's registers by -3.7 to 40.1 ps (clk_half) and 17.9 to
+33.0 ps (clk_quarter). Taken further up, the buffers' wires on the upper nets
+made the clk_half and clk_quarter trees 45 and 220 ps later; placed at the
+upper net's driver, the macros came later, not earlier.
+
+DRC M4.S.2
+----------
+
+All 620 markers lay inside the macros, because the GDS merge streamed the
+macros' LEF abstracts (pins and supply bars) into their cells. The kit ships
+no layout for them; with their cells left empty, sign-off takes them as black
+boxes by their LEF pins. Run on the signoff-3 layout with such a GDS:
+``drc`` 4 of 4 items passed, ``lvs`` 7 of 7, and sign-off noted that nothing
+failed under the 'tool:' row, which was withdrawn (commit 380e7d0).
