@@ -35,11 +35,14 @@ self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-t
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
+SIGNOFF_JOBS ?= 8
+
+# The own checks run after sign-off whatever its verdict, and the target
+# fails when any part does.
 signoff: final views
-	signoff run $(CONFIG) -j $(JOBS)
-	$(MAKE) own-checks
-	$(MAKE) views-check
-	$(MAKE) equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
+	    exit $$status
 
 # The landing checks run as two halves side by side (scripts/ci_halves.sh).
 # Core counts are fixed so that both fit on 15 cores: the function run 4 and
