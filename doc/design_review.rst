@@ -109,7 +109,7 @@ before sign-off.
        39.7 ps (clk_half) and 17.9 to 33.0 ps (clk_quarter) ahead of their
        clock's registers at SS rather than about 30 ps for every macro;
        channels are 8.12 um, and the hold buffers are counted by class:
-       1,376 of the layout's 7,551 serve macro inputs.
+       1,655 of the layout's 8,963 serve macro inputs.
      - FF hold report of the release run, ``make hold-buffers``
    * - DR-12
      - Placed R0 and MY in the south row, the slot-buffer macros' data pins

@@ -176,12 +176,12 @@ released layout (late derate, sign-off's parasitics), is:
 Segment, clk_line pin to the latest sink        Budget  Measured
 =============================================== ======= ==========
 pin to the trunk buffer's output                50      30
-trunk to ``clock_gen``, about 85 um             (above) 12
-divider flop and buffer, or the matched delay,  120     104
+trunk to ``clock_gen``, about 85 um             (above) 13
+divider flop and buffer, or the matched delay,  120     105
 then the mux
-distribution to the clock gate                  110     82
-clock gate and the tree below it to the leaf    50      145
-sum, with 5% derate                             347     374
+distribution to the clock gate                  110     105
+clock gate and the tree below it to the leaf    50      126
+sum, with 5% derate                             347     379
 =============================================== ======= ==========
 
 The tree builder reaches the registers in seven buffer levels from the mux,
@@ -189,10 +189,13 @@ three of them below a clock gate, and its leaves with few sinks use BUFx4 and
 BUFx6f cells on long wires. Its own options (buffer sizes, cluster sizes,
 slew aims, gate copies) and a top of placed buffers feeding eight regions did
 not bring the latest sink below 379 ps on the released placement (run record
-``closure``). The ECO stage therefore turns the tree buffers within two
-levels of each clock's latest sinks into BUFx16f, which took clk_line's
-latest sink from 381.0 to 374.5 ps. The 20 ps margin below the limit that
-the closure plan asked for is not reached.
+``closure``). Two fixes remain in the flow: long nets below a clock gate are
+routed on M6 and M7 like the trunks above it, and the ECO stage turns the tree
+buffers within two levels of each clock's latest sinks into BUFx16f. Without
+them the released placement gave 381.0 ps, and with them 379.1 ps. The latest
+sink sits behind port 3's line gate, whose tree reaches flops that the placer
+drew 120 um from the gate. The 20 ps margin below the limit that the closure
+plan asked for is not reached, and the insertion limit is met by 0.9 ps.
 
 A half-rate to line-rate crossing has one 667 ps cycle, so after the 20 ps
 uncertainty and the 60 ps spread its path may take 587 ps at SS. The same
@@ -311,8 +314,8 @@ shift  ``test_mode`` 1,  every clock port at 100 MHz, dividers bypassed
 Scan
 ----
 
-Scan uses 32 chains, stitched by location after the first global placement
-and ordered again behind the clock tree. Each chain holds flops of one clock.
+Scan uses 32 chains, stitched by location after the first global placement.
+Each chain holds flops of one clock.
 The line, half and quarter domains all run from clk_line in shift mode, but
 in functional mode a shift link between two of them is hold-checked against
 trees that part at the clock generator. Mixed chains took about 3,900 hold
@@ -328,10 +331,6 @@ Chains     Clock                        Flops   Flops per chain
 29         clk_trc                      768     768
 30 and 31  pclk                         88      44
 ========== ============================ ======= ======================
-
-Behind the clock tree each chain keeps its flops but takes them leaf by leaf,
-so that consecutive flops share a leaf buffer or clock gate wherever the
-chain allows, and a shift link joins two leaves only where the chain moves on.
 
 The longest chain (clk_trc, 768 flops) shifts in about 7.7 us at 100 MHz. The clock gates pass
 their clocks when ``test_mode`` is 1. These flops are not scanned:

@@ -60,8 +60,8 @@ signoff-3's powers, read 1.34% on VDD and 1.80% on VSS.
 Clock trees
 -----------
 
-Segments of the latest clk_line sink of the trial layout at SS, late derate,
-from sign-off's parasitics (ps)::
+Segments of the latest clk_line sink of a trial layout at SS before the
+fixes below, late derate, from sign-off's parasitics (ps)::
 
     clk_line pin to the trunk buffer's output    30.4
     trunk wire, matched delay and mux            116.2   (trunk wire about 12)
@@ -94,30 +94,41 @@ clk_line sink at 379.4 to 384.6 ps for every setting tried (buffer lists,
 macro taps one or two levels up, leaf upsizing at the tree step); the trees
 of signoff-3 read 370.7 ps. The latest sinks hang on BUFx4 and BUFx6f leaves
 with long wires, so the ECO stage now turns the tree buffers within two
-levels of the sinks in the latest third of each clock's spread into BUFx16f.
+levels of the sinks in the latest third of each clock's spread into BUFx16f
+(381.0 to 380.4 ps). The latest sink then sat behind port 3's line gate, on a
+branch from (88, 117) to flops at (151 to 156, 61 to 79) um that the trunk
+walk had left on the lower layers, since it stopped at clock gates; it now
+passes them (118 nets on M6 and M7 against 51), and the release layout reads
+379.1 ps. Moving the upsized leaves to the middle of their sinks made it
+388.3 ps, and upsizing BUFx12f too and half the span 380.2 ps; both were
+dropped.
 
 Hold
 ----
 
-Hold buffers by the class of endpoint they serve (``make hold-buffers``, FF)::
+Hold buffers by the class of endpoint they serve (``make hold-buffers``, FF,
+on the final DEF)::
 
-    class              signoff-3   trial (commit of this record)
-    macro inputs       1,862       1,376
-    scan shift links   4,773       585
-    ratio crossings    2,520       4,101
-    ports              939         926
-    other              155         563
-    total              10,249      7,551   of 117,462 and 115,506 placed cells
+    class              signoff-3   release layout
+    macro inputs       1,862       1,655
+    scan shift links   4,773       1,843
+    ratio crossings    2,520       3,607
+    ports              939         1,258
+    other              155         600
+    total              10,249      8,963   of 117,462 and 116,666 placed cells
 
 On signoff-3, 2,491 of 2,548 scan links between two ratio clocks needed hold
 buffers (3,962 in all): such a link is checked against two trees that part at
 the clock generator, with 2.8 ps of common path credit. The chains now keep to
-one clock each and are ordered leaf by leaf behind the tree. Buffers serving
-a scan link and a functional crossing used to count as scan links, so the
-ratio-crossing count rose while the total fell by 2,698. The remaining
-crossing buffers (3,358 clk_half to clk_line) pay the 5% derate on the
-unshared trees: at FF the registers' mean early and late arrivals are 263 and
-305 ps on both clocks.
+one clock each, and no link joins two clocks. Buffers serving a scan link and
+a functional crossing used to count as scan links, so the ratio-crossing count
+rose while the total fell by 1,286. The remaining crossing buffers (2,748
+clk_half to clk_line) pay the 5% derate on the unshared trees: at FF the
+registers' mean early and late arrivals are 250 and 291 ps on clk_half and 253
+and 296 ps on clk_line. A reordering of each chain leaf by leaf behind the
+tree was tried and dropped: it followed a chain only up to the first buffer
+that placement had put on a shift link, and left the rest of the chain
+unstitched (the floorplan check's scan_chains item failed on that trial).
 
 The macros' write clock pins were never moved up the tree (only the read
 clocks were found by the old selection, since a write clock has no arc to an
