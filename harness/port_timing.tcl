@@ -94,8 +94,12 @@ set budgets [list \
   "trace out" {trc_out[*]} clk_trc output 500 \
   "APB in" {paddr[*] psel penable pwrite pwdata[*]} pclk input 4500 \
   "APB out" {prdata[*] pready pslverr} pclk output 4500 \
-  "scan in, line" [bits scan_in 0 28] clk_line input 200 \
-  "scan out, line" [bits scan_out 0 28] clk_line output 200 \
+  "scan in, half" [bits scan_in 0 13] clk_line input 400 \
+  "scan out, half" [bits scan_out 0 13] clk_line output 400 \
+  "scan in, quarter" [bits scan_in 14 16] clk_line input 800 \
+  "scan out, quarter" [bits scan_out 14 16] clk_line output 800 \
+  "scan in, line" [bits scan_in 17 28] clk_line input 200 \
+  "scan out, line" [bits scan_out 17 28] clk_line output 200 \
   "scan in, trace" [bits scan_in 29 29] clk_trc input 300 \
   "scan out, trace" [bits scan_out 29 29] clk_trc output 300 \
   "scan in, APB" [bits scan_in 30 31] pclk input 3000 \
@@ -112,6 +116,16 @@ foreach {label patterns clock direction budget} $budgets {
     set_output_delay -clock $clock -max [expr {$budget - $early_arrival($clock)}] $ports
     set_output_delay -clock $clock -min [expr {-$late_arrival($clock)}] $ports
   }
+}
+
+# Chains 0 to 13 and 14 to 16 run on clk_half and clk_quarter inside the
+# block, which its model shows only through the clk_line pin, so their scan
+# ports have two and four clk_line periods.
+foreach {first last cycles} {0 13 2 14 16 4} {
+  set_multicycle_path $cycles -setup -from [get_ports [bits scan_in $first $last]]
+  set_multicycle_path [expr {$cycles - 1}] -hold -from [get_ports [bits scan_in $first $last]]
+  set_multicycle_path $cycles -setup -to [get_ports [bits scan_out $first $last]]
+  set_multicycle_path [expr {$cycles - 1}] -hold -to [get_ports [bits scan_out $first $last]]
 }
 
 # worst slack and its far end over the paths that a selection gives

@@ -117,10 +117,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off and the own checks' self-tests. The layout half runs the flow at full size through detailed routing, then sign-off's timing, routing and parasitics checks on the routed design beside the floorplan check, the equivalence check and the early sign-off run, and last the own clock and crossing reports on those parasitics |
-| `make final` | synthesis to GDS, in `build/nebo_vwr/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the equivalence check on the final netlist |
-| `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush and the reset check on the routed design |
+| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off and the own checks' self-tests. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and last the own clock and crossing reports on those parasitics |
+| `make final` | synthesis to GDS, in `build/nebo_vwr/`; the ECO stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
+| `make views` | the hand-off views of the final database in `build/nebo_vwr/views/` (see `doc/integration.rst`) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist |
+| `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush, the reset check, the floorplan check and the hold buffer count on the routed design |
 | `make equivalence` | the routed netlist proved equal to the RTL (`EQUIVALENCE_DEF` names another DEF) |
 | `make self-tests` | each own check and the equivalence check run on a bad input of their own, which they must fail |
 | `make model` | the reference model's self-test |
