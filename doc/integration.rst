@@ -2,15 +2,15 @@ Integration
 ===========
 
 Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
-in ASAP7 (run signoff-3). Its signal pins stand on the four edges as the
+in ASAP7 (release 1.0). Its signal pins stand on the four edges as the
 floorplan of the specification places them, on M4 to M7, and its supply
 pins are the M9 stripes of its power grid. The chip around it supplies three
 clocks, three resets and the two mode pins, and clocks its own registers on
 the block's ports at the block's mean clock arrival.
 
-Figures below are marked with the run that measured them. Run signoff-3 is
-the whole sign-off run of the frozen design, and run views built and checked
-the views on the same layout.
+Figures below are marked with the run that measured them. Run release-1.0
+is the release run: the whole sign-off run of the released layout, with the
+views built and checked on it (``runs/release-1.0.rst``).
 
 Views
 -----
@@ -86,31 +86,32 @@ Clock        Pin                     Frequency Source on the chip
              on M5
 ============ ======================= ========= ==================================
 
-Pin places are those of run signoff-3. The block divides clk_line by 2 and by
+Pin places are those of run release-1.0. The block divides clk_line by 2 and by
 4 itself, so no port is timed to a divided clock. In shift mode every clock
 pin runs at 100 MHz and the dividers are bypassed.
 
-Insertion and skew as built, in ps from the clock pin (run signoff-3). The
-mean is sign-off's, with ``BUFx4_ASAP7_75t_R`` driving the pin, and the
-latest sink and skew come from the own clock report at the late derate:
+Insertion and skew as built, in ps from the clock pin (run release-1.0,
+own clock report on sign-off's parasitics, late derate; the mean is over the
+registers):
 
-============= ============= ============= ============= ========== ========== ======= =======
-Clock         Mean, SS      Mean, TT      Mean, FF      Latest, SS Latest, FF Skew,   Skew,
-                                                                              SS      FF
-============= ============= ============= ============= ========== ========== ======= =======
-clk_line      323.9         249.6         210.0         370.7      241.7      30.7    27.2
-clk_half      325.9         251.5         211.9         366.9      240.2      34.2    26.5
-clk_quarter   339.9         259.5         215.7         373.3      238.9      21.5    16.8
-clk_trc       170.5         134.8         116.7         186.7      128.4      6.8     12.7
-pclk          62.8          46.9          39.0          68.8       43.1       1.7     2.2
-============= ============= ============= ============= ========== ========== ======= =======
+============= ========== ============ ========== ============ ======= =======
+Clock         Mean, SS   Latest, SS   Mean, FF   Latest, FF   Skew,   Skew,
+                                                              SS      FF
+============= ========== ============ ========== ============ ======= =======
+clk_line      359.6      379.1        231.7      250.7        33.6    29.0
+clk_half      357.6      374.7        229.3      251.1        36.8    32.9
+clk_quarter   378.0      384.7        239.4      247.5        19.6    18.4
+clk_trc       181.9      185.5        123.7      128.3        6.7     10.7
+pclk          65.5       66.2         40.1       41.1         1.4     1.8
+============= ========== ============ ========== ============ ======= =======
 
 The limits are 380 ps of insertion on clk_line and 450 ps on the divided
-clocks, and 60 ps of skew in each domain. The latest sink and the skew at TT
-are in the release run record. The worst clock slew was 40.7 ps, at TT
-(run signoff-3). The arrival files of the Liberty view give the same means
-measured from the pin without a driver (run views: clk_line 312.9, 241.7 and
-203.4 ps at SS, TT and FF).
+clocks, and 60 ps of skew in each domain. The macros' clock pins lead their
+clock's registers by -5.2 to 40.9 ps (clk_half) and 18.5 to 32.4 ps
+(clk_quarter) at SS. The worst clock slew was 39.4 ps (sign-off's clocks
+check). The arrival files of the Liberty view give the means measured from
+the pin without a driver (clk_line 323.5, 250.2 and 210.6 ps at SS, TT and
+FF; the reference register of each clock is named in the file).
 
 Port timing
 -----------
@@ -119,21 +120,21 @@ The budgets are given in the section Port timing of the interface chapter.
 They count from the mean clock arrival at the block's registers, so the chip
 must balance its registers on these ports to that arrival at each corner, as
 the arrival files give it. Sign-off checks that the block's port registers
-stand close to that mean. In run signoff-3 they were within 12.3 ps on
-clk_line (limit 33.3 ps), 4.4 ps on clk_trc and 0.8 ps on pclk at SS.
+stand close to that mean; its clocks check passed in run release-1.0, with
+the port registers within 18.8 ps of their clock's mean.
 
 Worst slack against the budgets, in ps, setup and hold, timed through the
-views by the harness (run views):
+views by the harness (run release-1.0):
 
 =============== ============== ============= =============
 Ports           SS             TT            FF
 =============== ============== ============= =============
-link receive    97.9, 31.0     203.9, 20.1   259.9, 12.3
-link transmit   44.9, 67.7     154.7, 42.2   216.3, 25.2
-trace in        165.0, 46.5    254.9, 27.0   304.0, 14.8
-trace out       92.7, 109.3    221.5, 73.8   293.8, 49.3
-APB in          4453.9, 60.8   4719.2, 34.7  4864.7, 22.9
-APB out         4918.1, 146.6  5018.9, 93.7  5074.2, 63.7
+link receive    95.1, 59.8     199.3, 32.8   257.1, 15.8
+link transmit   67.2, 79.1     167.6, 46.5   220.0, 26.2
+trace in        157.1, 48.9    241.8, 26.6   289.0, 15.3
+trace out       126.7, 96.7    243.8, 64.2   310.0, 44.9
+APB in          4599.9, 66.0   4803.0, 38.7  4913.5, 25.1
+APB out         4905.9, 136.1  5012.3, 87.8  5071.1, 59.9
 =============== ============== ============= =============
 
 Flat sign-off of the block reads more on the outputs (at SS, 100.0 ps of
@@ -174,12 +175,12 @@ shift  1             1           every clock pin at 100 MHz, dividers bypassed
 ====== ============= =========== =============================================
 
 Both mode pins are static and must be held in functional mode. The block has
-32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 28 hold
-the line, half and quarter flops and shift on clk_line, chain 29 the trace
-flops on clk_trc, and chains 30 and 31 the APB flops on pclk. In run
-signoff-3 the line chains held 627 or 628 flops, the trace chain 768 and the
-APB chains 44 each, and a shift simulation of the final netlist moved every
-bit through every chain. The macros are not scanned, and the flops that are
+32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 13
+hold the clk_half flops, 14 to 16 the clk_quarter flops and 17 to 28 the
+clk_line flops, and all of them shift on clk_line in shift mode; chain 29
+holds the trace flops on clk_trc, and chains 30 and 31 the APB flops on pclk.
+In run release-1.0 the chains held 44 to 768 flops, and a shift simulation
+of the final netlist moved every bit through every chain. The macros are not scanned, and the flops that are
 not scanned are listed in the section Scan of the specification.
 
 Registers
@@ -194,25 +195,23 @@ Power
 
 The block has one supply, VDD at 0.7 V typical, and ground VSS. Its grid has
 M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, and M8 and M9
-carry power only. In run signoff-3 the mesh stripes were 1.6 um wide every
-10 um, with VDD and VSS 5 um apart. The M9 stripes run the full height of
-the core and are the block's supply pins (26 for VDD and 27 for VSS in that
-layout). The chip's grid must reach them on M9, because M1 to M8 are blocked
-over the whole block.
+carry power only. The mesh stripes are 2 um wide every 6 um, and over the
+slot-buffer macros M6 and M7 straps every 4.32 um take the current up
+(specification, section Power grid). The M9 stripes run the full height of
+the core and are the block's supply pins. The chip's grid must reach them on
+M9, because M1 to M8 are blocked over the whole block.
 
 Sign-off assumes a bump site for each rail on a 50 um grid, with VDD and VSS
 25 um apart in both directions (the specification, section Power grid). In
-run signoff-3 the M9 stripes under those bumps were fed at 72 points on VDD
-and 55 on VSS.
+run release-1.0 the M9 stripes under those bumps were fed at 192 points on
+VDD and 165 on VSS.
 
 ========================================== ======================== ===========
 Figure                                     Value                    Run
 ========================================== ======================== ===========
-power on the workload test, TT             288.2 mW                 signoff-3
-of which the macros                        241.1 mW                 signoff-3
-of which leakage                           6.3 mW                   signoff-3
-static IR drop, VDD                        3.86% (27.0 mV)          signoff-3
-static IR drop, VSS                        5.03% (35.2 mV)          signoff-3
+power on the workload test, TT             288.5 mW                 release-1.0
+static IR drop, VDD                        2.13% (14.9 mV)          release-1.0
+static IR drop, VSS                        1.66% (11.6 mV)          release-1.0
 ========================================== ======================== ===========
 
 The limit on the IR drop is 2.5% for each rail. The drop is worst in the
@@ -225,12 +224,11 @@ estimates as well.
 Sign-off status
 ---------------
 
-Run signoff-3 gave SIGNOFF FAIL, with 26 checks passed. The static IR drop
-failed on both rails, and DRC is open on markers of rule M4.S.2 that lie
-inside the kit's macro abstracts. Timing at every corner and mode, the
-clock tree, electrical limits, LVS, routing, power, the crossings and the
-equivalence of the final netlist passed. The block is not signed off, and
-the figures of the release are in its own run record.
+Run release-1.0 gave SIGNOFF PASS, with 27 checks passed: timing at every
+corner and mode, the clock tree, electrical limits, LVS, DRC, routing, power,
+IR drop, the crossings and the equivalence of the final netlist among them.
+The block is signed off. Its open items (insertion margin, VDD drop margin,
+macro clock lead) are listed in the README with their figures.
 
 These are not covered by sign-off or by the views' checks:
 

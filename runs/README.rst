@@ -10,7 +10,12 @@ ci-516befb      detailed route   met        0       met          none      0    
 signoff-2       whole sign-off   +30.0      0       +2.4         none      620 (1)     241,546 with fill
 signoff-3       whole sign-off   +20.0      0       +7.6         none      620 (1)     241,645 with fill
 signoff-4       whole sign-off   +35.0      0       +1.6         none      644 (1)     not recorded
+release-1.0     whole sign-off   +36.8      0       +9.5         none      0           116,666
 =============== ================ ========== ======= ============ ========= =========== ========================
+
+release-1.0, recorded in ``release-1.0.rst``, is the release run: SIGNOFF
+PASS; its figures are in ``signoff.csv`` and ``layout.png`` is its routed
+layout. The trials between signoff-3 and the release are in ``closure.rst``.
 
 depth6-place is the first placement at DEPTH 6, which led to DEPTH 2
 (specification, section Units). signoff-1 is recorded in ``signoff-1.rst``.
@@ -22,7 +27,7 @@ RTL.
 (1) DRC markers of rule M4.S.2, on the 112 of 560 windows that the deck ran
 on, all inside the kit's macro views; router violations were 0 in both runs.
 signoff-2 is recorded in ``signoff-2.rst``: power, IR and DRC failed, and the
-clock tree missed 380 ps on clk_line. signoff-3, recorde  d in
+clock tree missed 380 ps on clk_line. signoff-3, recorded in
 ``signoff-3.rst``, is the run of the frozen design: 26 checks pass, IR drop
 fails, DRC is open on a 'tool:' row, and every own check passes. Its figures
 are in ``signoff.csv``, written by ``signoff run --record``; ``layout.png`` is
@@ -79,14 +84,14 @@ each, after the timing sessions, and takes about 30 minutes on the routed
 design at any ``-j`` (29 min 37 s in run signoff-4 at ``-j 8``).
 
 The landing check now runs as two halves side by side, each at a fixed core
-count (see the ``Makefile``), and ``.ci/run`` prints the wall time of each.
-The function half takes about 11 min, as before. The layout half takes about
-43 min: the flow (2 min 40 s), the routed run at ``-j 6`` (about 39 min,
-because its six timing sessions then start together, as in run signoff-4,
-where they took 6 min 57 s) and the own reports (1 min). The floorplan check,
-the equivalence check and the early run at ``-j 1`` (about 18 min) run beside
-the routed run. The whole check is expected to take about 43 min, set by the
-routed audit. With ``LAYOUT_CHECKS=routing,slack,parasitics`` the routed run
-leaves sdc, constrained and exceptions to the early run and ends with the
-routing check, and the landing check would take about 21 min. Note that only
-the routed run judges the port budgets against the mean clock arrival.
+count (see the ``Makefile``), and ``scripts/ci_halves.sh`` prints the wall
+time of each. A dry run of ``.ci/run`` from a clean clone of commit 55a67c3,
+with an empty HOME and no environment beyond PATH, passed in 44 min 9 s: the
+function half took 13 min 46 s, the layout half 44 min 9 s (the flow through
+the ECO stage, then the routed run at ``-j 6``, whose constraint audit of
+about 30 minutes is the longest step, beside the floorplan check, the
+equivalence check and the early run at ``-j 1``, then the own reports). With
+``LAYOUT_CHECKS=routing,slack,parasitics`` the routed run would leave sdc,
+constrained and exceptions to the early run and the landing check would take
+about 21 min; only the routed run judges the port budgets against the mean
+clock arrival, so the audit stays in.

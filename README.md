@@ -9,80 +9,75 @@ links with different multiplexing ratios and frame phases. The block also
 carries the trace engine's 384-bit bus through two clk_trc stages. It is one
 flat level, `nebo_vwr`, with 48 SRAM macros.
 
-![Routed layout of run signoff-3, signal layers M1 to M7](runs/layout.png)
+![Routed layout of release 1.0, signal layers M1 to M7](runs/layout.png)
 
-**Status: not signed off.** The whole sign-off run of the frozen design
-(run `signoff-3` in `runs/`, layout built by the flow of commit 9c447a8)
-printed SIGNOFF FAIL: static IR drop failed, and DRC rule M4.S.2 was open on
-a pending row whose reason starts with 'tool:'. The IR items have been added
-to `signoff/pending` with their figures since. Every other check of the
-command passed, and so did every own check.
-**RTL freeze is declared** (see below).
+**Release 1.0, commit 8cde298: signed off.** The release run
+(`runs/release-1.0.rst`) is `make signoff` from a clean checkout of that
+commit: the flow to GDS, the views, the whole sign-off run in both modes at
+the slow, typical and fast corners, the own checks and the equivalence check,
+all on the same layout. Sign-off printed **SIGNOFF PASS** (27 checks passed;
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable).
+Later commits touch the views check's top-level harness and documents only.
 
 ## Targets and results
 
-Figures from run `signoff-3`: the whole sign-off run, both modes, at the slow,
-typical and fast corners, on the routed layout and GDS of commit 9c447a8's
-flow, and the own checks on the same layout with that run's parasitics. The
-block is one level, so these flat timing figures are the sign-off timing
-itself.
+Figures from the release run of commit 8cde298. The block is one level, so
+these flat timing figures are the sign-off timing itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | sign-off bench, `+test=workload` |
-| Relay latency | at most 18 clk_line cycles | 16 (15 in the other receive word phase) | sign-off bench, `+test=latency` |
-| Setup at SS, both modes, 5% OCV | no negative slack | +20.0 ps (42 of 42 slack items) | signoff-3 |
-| Hold at every corner | no negative slack | +7.6 ps | signoff-3 |
-| Router violations, opens, shorts | none | 0 | signoff-3, routing |
-| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | signoff-3 |
-| DRC | no rule that stock blocks keep | 620 M4.S.2 markers, all inside the kit's macro views; open, 'tool:' row | signoff-3 |
-| Static IR drop | 2.5% per rail | 3.86% VDD, 5.03% VSS: **missed** | signoff-3 |
-| Power | none set | 288 mW at TT on the workload | signoff-3 |
-| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check in CI) | signoff-3 |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 control (80%) | signoff-3 |
-| Coverage | 90% lines and branches | 99.7% lines (580 of 582), 98.3% branches (227 of 231) | signoff-3 |
-| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 370.7 / 366.9 and 373.3 ps | own clock report, signoff-3 |
-| Skew per domain, SS and FF | 60 ps | at most 34.2 ps | own clock report, signoff-3 |
-| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 31.7 ps | own crossing report, signoff-3 |
-| SLVT share | at most 28% | 4.99% of standard cells | own check, signoff-3 |
-| Utilization, outline | 56%, 1.4:1 | 55.93% synthesized; core 266.49 x 190.35 um (1.4000:1) | floorplan check, signoff-3 |
-| Scan | 32 chains, flushed | 32 chains, 0 mismatches | own scan flush, signoff-3 |
+| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency` |
+| Setup at SS, both modes, 5% OCV | no negative slack | +36.8 ps (42 of 42 slack items) | release-1.0 |
+| Hold at every corner | no negative slack | +9.5 ps | release-1.0 |
+| Router violations, opens, shorts | none | 0 | release-1.0, routing |
+| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.0 |
+| DRC | no rule that stock blocks keep | none (112 of 560 windows; a second draw, seed 2, also none) | release-1.0 |
+| Static IR drop | 2.5% per rail | 2.13% VDD, 1.66% VSS | release-1.0 |
+| Power | none set | 288.5 mW at TT on the workload | release-1.0 |
+| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.0 |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check) | release-1.0 |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 16 of 20 control (80%) | release-1.0 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | release-1.0 |
+| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 379.1 / 374.7 and 384.7 ps | own clock report, release-1.0 |
+| Skew per domain, SS and FF | 60 ps | at most 36.8 ps | own clock report, release-1.0 |
+| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 30.1 ps (`runs/crossings-1.0.rst`) | own crossing report, release-1.0 |
+| SLVT share | at most 28% | 9.84% of standard cells | own check, release-1.0 |
+| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.0 |
+| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.0 |
+| Hold buffers | counted by class | 8,963 of 116,666 placed cells (10,249 in signoff-3) | own hold count, release-1.0 |
 
 ## Closed and open
 
-Closed: the full-size RTL and its freeze, the bench (eleven runs, all passing
-in sign-off), coverage and mutants, the constraints for both modes, the flow
-from synthesis to GDS (router violations 0, setup and hold met in sign-off),
-LVS, electrical rules, parasitics, power, equivalence, the clock-tree targets
-(insertion, skew, arrival spread at SS and FF), SLVT share, the floorplan and
-scan targets, and the own checks with their self-tests.
+Closed: the full-size RTL and its freeze (with one change after it, review
+row DR-17), the bench and its function checks, the constraints for both
+modes with the divided clocks defined at their divider flops, the flow from
+synthesis to GDS with the ECO stage on the routed database, the power grid
+(IR drop met on both rails), DRC (the macros' cells stay empty as black boxes,
+which removed the M4.S.2 markers), LVS, timing, the clock targets, the
+crossing report, the hand-off views and their check in a top-level harness,
+the integration notes, and every own check with its self-test.
+`signoff/pending` is empty.
 
-Open, each in `signoff/pending` with its figure:
+Open, with their figures from release-1.0 (none is a sign-off item):
 
-- Static IR drop, 3.86% on VDD and 5.03% on VSS against 2.5%, worst in the
-  macro rows along the north and south edges. A trial mesh of 2 um M8 and M9
-  stripes every 5 um met the limit (2.02% and 2.20%) but broke the 1 um
-  spacing beside wide M8 metal (`runs/signoff-3.rst`). One of 2 um stripes
-  every 6 um met it in a whole run (2.49% and 2.20%, run `signoff-4`, which
-  read SIGNOFF OPEN), but that layout's clk_line insertion read 382.0 ps at SS
-  against 380 in the own clock report, so the grid was reverted
-  (`runs/signoff-4.rst`).
-- DRC rule M4.S.2, a 'tool:' row: every marker lies inside the kit's
-  `fakeregfile_128x64` and `fakeram7_128x64` views, whose LEF puts signal pins
-  24 nm from the ends of their own supply straps (rule 40 nm), and sign-off
-  checks a black-box macro's own metal. The router's DRC, 0 violations and run
-  in CI, is the check that stands in for the spacing between the design's
-  wires and the macros.
-
-Also open, not sign-off items: the macro clock pins are not tapped about 30 ps
-early as the plan asks (the clock-tree step's estimate puts them 12 to 13 ps
-after their region's registers; hold is met by repair); the DRC deck ran on
-112 of the die's 560 windows, as sign-off draws them; four mutants of thirty
-and four control mutants of twenty survive the bench (the mutants check
-passes at its bar; the survivors are named in the sign-off report); the interface chapter leaves the parity count of the first
-entry after a transmitter starts unsettled; and a port's half-clock gate enable
-can change on a clk_half edge in zero-delay simulation, which timing covers
-but the RTL simulation does not model.
+- clk_line insertion meets its 380 ps limit by 0.9 ps; the 20 ps margin that
+  the closure plan asked for is not reached. The tree builder's tree from
+  the clock mux to the registers takes 231 ps against 160 ps budgeted
+  (specification, section Clocks; trials in `runs/closure.rst`).
+- VDD drop is 2.13% against 2.5%, worst at the macros' clock buffers in the
+  north slot-buffer row; the margin is 0.37 points.
+- The macros lead their clock's registers by -5.2 to 40.9 ps (clk_half) and
+  18.5 to 32.4 ps (clk_quarter) rather than about 30 ps each; 1,655 hold
+  buffers serve macro inputs, and 3,607 serve ratio crossings, which pay the
+  5% derate on trees that part at the clock generator.
+- The DRC deck checks a fifth of the windows in each draw; the release draw
+  and seed 2 are recorded.
+- Three of thirty mutants and four of twenty control mutants survive;
+  `tb/README.rst` gives each its reason (equivalent, or a listed miss).
+- The clean checkout of the release run stood outside the workspace, so
+  sign-off's lock check was not applicable there; it passed in the project's
+  own checkout on the same commit.
 
 ## RTL freeze
 
@@ -91,7 +86,9 @@ DEPTH 2, 94,621 cells from synthesis, and the outline that 56% utilization at
 1.4:1 gives from that netlist: core 266.490 x 190.350 um, die 270.810 x
 194.670 um, frozen as `CORE_SIZE` in `flow/flow.mk`. From here an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. One such change was made: each port's clk_half gate takes its own
+enable flop (review row DR-17), so the release netlist has 95,007 cells by
+sign-off's count.
 
 ## Layout of the repository
 
@@ -106,6 +103,7 @@ commit.
 | `signoff/` | sign-off configuration, the locked limits, the bump feed points and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the specification, the interface chapter, integration notes and the design review |
+| `harness/` | the top-level harness that times the block from its views |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building
