@@ -175,7 +175,7 @@ Sign-off's deck checks a fifth of the die's windows, drawn by a seed. Runs
 of ``signoff run --only drc --seed N`` on the same layout and GDS, each with
 its own ``--out``, are given below as they completed.
 
-Seed 2 (``build``-local ``--out``, on the identical trial layout and GDS):
+Seed 2 (its own ``--out``, on the trial build, whose final DEF is identical byte for byte to the release build's and whose GDS the same merge streamed):
 ``PASS drc 3 of 3 items passed``, 0 markers in rules that stock blocks keep,
 153,651 markers in the 16 rules that stock blocks break too (GATE.S.1,
 LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5,
