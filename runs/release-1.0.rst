@@ -90,7 +90,6 @@ Clock report (ps from the clk_line pin, late derate; skew over the
 registers; macro lead from the registers' mean to the latest and earliest
 macro clock pin)::
 
-    generated-by: laypnr 0.25.0 source=a6fef608b6be
     ======  ===========  =====  =============  ==============  =====  ====  ==========  =============  ======
     corner  clock        sinks  insertion max  insertion mean  limit  skew  skew limit  macro lead     result
     ======  ===========  =====  =============  ==============  =====  ====  ==========  =============  ======
