@@ -182,7 +182,10 @@ V0.S.1, V1.S.4 and the V2 to V7 AUX.2 rules), against 146,134 in the release
 run's draw. Sign-off does not list the windows it draws; the markers' places
 show a different draw (of the 10 um squares that hold markers, 191 of 282 are
 shared with the release run's). No rule beyond the stock ones appeared.
-Seed 3 had not finished when this record was written.
+Seed 3, on the same build: ``PASS drc 3 of 3 items passed``, 0 markers in
+rules that stock blocks keep and 148,678 in the 16 stock rules, again a
+different draw by the markers' places. Three draws of 112 windows each thus
+found no rule beyond the stock ones.
 
 Open after this run
 -------------------

@@ -32,7 +32,7 @@ these flat timing figures are the sign-off timing itself.
 | Hold at every corner | no negative slack | +9.5 ps | release-1.0 |
 | Router violations, opens, shorts | none | 0 | release-1.0, routing |
 | LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.0 |
-| DRC | no rule that stock blocks keep | none (112 of 560 windows; a second draw, seed 2, also none) | release-1.0 |
+| DRC | no rule that stock blocks keep | none (112 of 560 windows; two more draws, seeds 2 and 3, also none) | release-1.0 |
 | Static IR drop | 2.5% per rail | 2.13% VDD, 1.66% VSS | release-1.0 |
 | Power | none set | 288.5 mW at TT on the workload | release-1.0 |
 | Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.0 |
@@ -72,7 +72,7 @@ Open, with their figures from release-1.0 (none is a sign-off item):
   buffers serve macro inputs, and 3,607 serve ratio crossings, which pay the
   5% derate on trees that part at the clock generator.
 - The DRC deck checks a fifth of the windows in each draw; the release draw
-  and seed 2 are recorded.
+  and seeds 2 and 3 are recorded, so the die is not covered whole.
 - Three of thirty mutants and four of twenty control mutants survive;
   `tb/README.rst` gives each its reason (equivalent, or a listed miss).
 - The clean checkout of the release run stood outside the workspace, so
