@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows DR-1 to DR-12 come from that review.
 Rows DR-13 to DR-16 come from a second review of the reset and enable rules
-that the first review's fixes introduced. Row DR-17 is the one RTL change
-made after the RTL freeze. Every fix is in the specification
+that the first review's fixes introduced. Rows DR-17 and DR-18 are the RTL
+changes made after the RTL freeze. Every fix is in the specification
 or the interface chapter, and a serious row must have its test or run passing
 before sign-off.
 
@@ -162,7 +162,25 @@ before sign-off.
        loaded with the same value only on clk_line edges where clk_half does
        not rise. It holds what the gate latch takes from the line enable in
        hardware, so the ports behave as before, at the cost of one flop per
-       port. This is the one change after the freeze, because the layout must
-       be rebuilt on a netlist that simulates alike at RTL and gate level.
+       port. It was made after the freeze, because the layout must be rebuilt
+       on a netlist that simulates alike at RTL and gate level.
      - every bench run, with pins and register reads equal to the previous
        RTL cycle for cycle, gate-level simulation, four-state reset check
+   * - DR-18
+     - The clk_line insertion limit was met by 0.9 ps on the release layout
+       of version 1.0 (379.1 ps at SS against 380). Of that, 118 ps lay in
+       the clock generator: the divider flop and the buffer behind it (87 ps
+       from the trunk buffer), or the matched line delay of four buffers
+       (89 ps), then the mux. No setting of the tree builder that was tried
+       shortened the 231 ps below the mux.
+     - serious
+     - The divider flops are DFFHQNx1, the fastest size at the light load of
+       a mux input, and drive their bypass muxes directly, with no buffer
+       between. The matched line branch shrinks to three buffers (BUFx2,
+       BUFx2, BUFx4) of about the flop's clock-to-output. The clock-tree step
+       defines the divided clocks at the muxes for the builder, and delays the
+       smaller clk_quarter tree at its root until its registers' mean arrival
+       meets the other two. The SDC keeps the definitions at the divider
+       flops. A trial layout of this change read 351.5 ps on clk_line at SS.
+     - every bench run, gate-level simulation, the four-state reset check,
+       equivalence, the own clock and crossing reports on the routed layout

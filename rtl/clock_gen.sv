@@ -20,14 +20,12 @@ module clock_gen (
     SEQUENCE_RUN
   } sequence_state_t;
 
-  logic [2:0] line_delay;
+  logic [1:0] line_delay;
   logic line_matched;
   logic half_state;
   logic quarter_state;
   logic half_next_n;
   logic quarter_next_n;
-  logic half_divided;
-  logic quarter_divided;
   logic divider_hold;
   logic mirror_half;
   logic mirror_quarter;
@@ -40,7 +38,9 @@ module clock_gen (
   logic release_line;
   logic release_divided;
 
-  // line branch, matched to a divider flop and its buffer
+  // line branch, matched to a divider flop
+  // Three buffers take about as long as the divider flop's clock-to-output,
+  // so the line branch reaches its mux with the divided clocks.
   BUFx2_ASAP7_75t_SL u_line_delay_0 (
     .A(clk_line),
     .Y(line_delay[0])
@@ -51,13 +51,8 @@ module clock_gen (
     .Y(line_delay[1])
   );
 
-  BUFx2_ASAP7_75t_SL u_line_delay_2 (
+  BUFx4_ASAP7_75t_SL u_line_delay_2 (
     .A(line_delay[1]),
-    .Y(line_delay[2])
-  );
-
-  BUFx4_ASAP7_75t_SL u_line_delay_3 (
-    .A(line_delay[2]),
     .Y(line_matched)
   );
 
@@ -68,26 +63,18 @@ module clock_gen (
   assign half_next_n = divider_hold | half_state;
   assign quarter_next_n = divider_hold ? ~(half_state & quarter_state) : half_state ^ quarter_state;
 
-  DFFHQNx2_ASAP7_75t_SL u_half_flop (
+  // The flops drive their muxes directly, with no buffer between: the
+  // smallest flop has the shortest clock-to-output at this light load.
+  DFFHQNx1_ASAP7_75t_SL u_half_flop (
     .CLK(clk_line),
     .D(half_next_n),
     .QN(half_state)
   );
 
-  DFFHQNx2_ASAP7_75t_SL u_quarter_flop (
+  DFFHQNx1_ASAP7_75t_SL u_quarter_flop (
     .CLK(clk_line),
     .D(quarter_next_n),
     .QN(quarter_state)
-  );
-
-  BUFx4_ASAP7_75t_SL u_half_buf (
-    .A(half_state),
-    .Y(half_divided)
-  );
-
-  BUFx4_ASAP7_75t_SL u_quarter_buf (
-    .A(quarter_state),
-    .Y(quarter_divided)
   );
 
   // clock muxes, bypassed from the matched branch in test mode
@@ -99,14 +86,14 @@ module clock_gen (
   );
 
   clock_mux u_half_mux (
-    .clk_a(half_divided),
+    .clk_a(half_state),
     .clk_b(line_matched),
     .select(test_mode),
     .clk_out(half_clk)
   );
 
   clock_mux u_quarter_mux (
-    .clk_a(quarter_divided),
+    .clk_a(quarter_state),
     .clk_b(line_matched),
     .select(test_mode),
     .clk_out(quarter_clk)

@@ -1,4 +1,4 @@
-module DFFHQNx2_ASAP7_75t_SL (
+module DFFHQNx1_ASAP7_75t_SL (
   input  CLK,
   input  D,
   output QN
