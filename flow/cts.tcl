@@ -11,10 +11,10 @@ unset_dont_touch $clock_gates
 
 # The divided clocks are defined at their divider flops, but the tree builder
 # cannot start at a flop's own output. For this step they are defined again
-# at the buffers behind the flops, and the constraints are read afresh below.
-foreach {clock divider buffer} {clk_half 2 clocks.u_half_buf/Y clk_quarter 4 clocks.u_quarter_buf/Y} {
+# at the bypass muxes behind the flops, and the constraints are read afresh below.
+foreach {clock divider mux} {clk_half 2 clocks.u_half_mux.u_cell/Y clk_quarter 4 clocks.u_quarter_mux.u_cell/Y} {
     delete_generated_clock [get_clocks $clock]
-    create_generated_clock -name $clock -source [get_ports clk_line] -divide_by $divider [get_pins $buffer]
+    create_generated_clock -name $clock -source [get_ports clk_line] -divide_by $divider [get_pins $mux]
 }
 
 # tree of SLVT buffers from clock_gen
@@ -29,10 +29,12 @@ set_dont_touch $clock_gates
 puts "cts: [llength [get_cells -filter {ref_name =~ ICG*} *]] clock gates after the tree"
 
 # clock generator fed straight from the trunk
-# The tree builder puts leaf buffers between the trunk from the clk_line
-# pin and the matched delay and divider flops, and the divided branch
-# passes one more than the line branch. Removing them takes their delay off
-# every tree and matches the branches at the clock muxes.
+# The tree builder takes the divider flops' clock pins for sinks of the
+# clk_line tree and delays them, with the matched delay beside them, by a
+# chain of buffers towards the latency of the line registers (one to four
+# buffers while a buffer followed each flop, twelve or more since the flops
+# drive their muxes). Removing them takes their delay off every tree and
+# matches the branches at the clock muxes.
 proc feed_buffers {targets} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm clk_line] getNet]
@@ -68,8 +70,8 @@ proc feed_buffers {targets} {
     return [lsort -unique $found]
 }
 set feed [feed_buffers {clocks.u_line_delay_0/A clocks.u_half_flop/CLK}]
-if {[llength $feed] == 0 || [llength $feed] > 4} {
-    error "cts: expected one to four feed buffers of the clock generator, found [llength $feed]: $feed"
+if {[llength $feed] == 0 || [llength $feed] > 24} {
+    error "cts: expected one to 24 feed buffers of the clock generator, found [llength $feed]: $feed"
 }
 # remove_buffers refuses buffers next to dont_touch cells, so by odb
 set block [ord::get_db_block]
@@ -263,6 +265,47 @@ dict for {pin leaf} $leaf_arrivals {
     puts $out [format "%-50s %7.1f ps, its old leaf %7.1f ps, early by %6.1f ps" $pin $macro $leaf [expr {$leaf - $macro}]]
 }
 close $out
+# quarter tree balanced at its root
+# The clk_quarter tree has a fifth of clk_half's registers and fewer levels,
+# so it reaches them earlier than the line and half trees reach theirs. Buffers
+# at the root of its tree, behind the bypass mux, delay it in both modes until
+# the mean of its registers' arrivals comes within half a buffer of the later
+# of the other two.
+proc register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match clocks.u_*_flop/* [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: no registers with an arrival on $clock"
+    }
+    return [expr {$sum / $count}]
+}
+set root_buffers 0
+while {1} {
+    set target [expr {max([register_mean clk_line], [register_mean clk_half])}]
+    set quarter [register_mean clk_quarter]
+    puts [format "cts: clk_quarter register mean %.1f ps, line and half %.1f ps, %d root buffers" \
+        $quarter $target $root_buffers]
+    if {$target - $quarter < 8.0 || $root_buffers >= 6} {
+        break
+    }
+    set root_net [get_nets -of_objects [get_pins clocks.u_quarter_mux.u_cell/Y]]
+    set loads [get_pins -of_objects $root_net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $loads \
+        -buffer_name quarter_root_$root_buffers -net_name quarter_root_$root_buffers
+    incr root_buffers
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
