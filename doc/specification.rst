@@ -149,8 +149,8 @@ The setup uncertainty is 3% of each period. In shift mode every clock runs at
 
 The divided clocks are generated clocks defined at the outputs of their
 divider flops. The tree builder cannot start a tree at a flop's own output,
-so for the clock-tree step alone the flow defines them again at the buffers
-behind the flops. Both are edge-aligned with clk_line. The divide-by-4 flop toggles at the
+so for the clock-tree step alone the flow defines them again at the bypass
+muxes that the flops drive. Both are edge-aligned with clk_line. The divide-by-4 flop toggles at the
 clk_line edges on which clk_half rises, so clk_half and clk_quarter rise
 together, and both are low in one divider state only. Every crossing among
 clk_line, clk_half and clk_quarter is timed as synchronous. A multicycle path
@@ -158,12 +158,18 @@ is used only where a pointer or phase rule guarantees it, and each one has its
 reason in the constraints and an assertion in the testbench. pclk crossings
 use handshakes with 2-flop synchronizers. clk_trc crosses nothing.
 
-The clk_line branch passes through a delay matched to the divider flop and its
-buffer and then through a mux of the bypass muxes' cell, so the three trees
-start together. The bypass muxes take their test input from the output of that
-matched delay, so the trees also start together in shift mode. ``clock_gen``
-sits at the die centre, its cells and every tree buffer are SLVT, and the
-trunks run on M6 and M7.
+The divider flops are DFFHQNx1, the size with the shortest clock-to-output
+at the light load of a mux input, and drive their bypass muxes directly. The
+clk_line branch passes through a delay matched to the divider flop, three
+buffers (BUFx2, BUFx2, BUFx4), and then through a mux of the bypass muxes'
+cell, so the three trees start together. The bypass muxes take their test
+input from the output of that matched delay, so the trees also start together
+in shift mode. ``clock_gen`` sits at the die centre, its cells and every tree
+buffer are SLVT, and the trunks run on M6 and M7. The clk_quarter tree has a
+fifth of clk_half's registers and fewer levels; the clock-tree step puts
+buffers at its root, behind the mux, until the mean arrival of its registers
+is within 8 ps of the later of the other two (four BUFx6f in the released
+layout), so that the ratio crossings see like trees in both modes.
 
 The trees are built to one latency target. Insertion is at most 380 ps on
 clk_line and 450 ps on the divided clocks from the clk_line pin, skew is at
@@ -177,25 +183,23 @@ Segment, clk_line pin to the latest sink        Budget  Measured
 =============================================== ======= ==========
 pin to the trunk buffer's output                50      30
 trunk to ``clock_gen``, about 85 um             (above) 13
-divider flop and buffer, or the matched delay,  120     105
-then the mux
-distribution to the clock gate                  110     105
-clock gate and the tree below it to the leaf    50      126
-sum, with 5% derate                             347     379
+matched delay (or divider flop), then the mux   120     86
+distribution to the clock gate                  110     113
+clock gate and the tree below it to the leaf    50      109
+sum, with 5% derate                             347     351
 =============================================== ======= ==========
 
-The tree builder reaches the registers in seven buffer levels from the mux,
-three of them below a clock gate, and its leaves with few sinks use BUFx4 and
-BUFx6f cells on long wires. Its own options (buffer sizes, cluster sizes,
-slew aims, gate copies) and a top of placed buffers feeding eight regions did
-not bring the latest sink below 379 ps on the released placement (run record
-``closure``). Two fixes remain in the flow: long nets below a clock gate are
-routed on M6 and M7 like the trunks above it, and the ECO stage turns the tree
-buffers within two levels of each clock's latest sinks into BUFx16f. Without
-them the released placement gave 381.0 ps, and with them 379.1 ps. The latest
-sink sits behind port 3's line gate, whose tree reaches flops that the placer
-drew 120 um from the gate. The 20 ps margin below the limit that the closure
-plan asked for is not reached, and the insertion limit is met by 0.9 ps.
+Until version 1.0 a BUFx4 followed each DFFHQNx2 divider flop and the matched
+delay had four buffers; the generator then took 118 ps instead of 99 and the
+latest clk_line sink read 379.1 ps (review row DR-18, run record
+``closure``). The tree builder reaches the registers in seven buffer levels
+from the mux, three of them below a clock gate, and its leaves with few sinks
+use BUFx4 and BUFx6f cells on long wires, which is why the segment below the
+gate is twice its budget. Two fixes in the flow stay: long nets below a clock
+gate are routed on M6 and M7 like the trunks above it, and the ECO stage
+turns the tree buffers within two levels of each clock's latest sinks into
+BUFx16f. The released layout meets the clk_line limit by 28.5 ps and the
+divided clocks' by 93.5 ps.
 
 A half-rate to line-rate crossing has one 667 ps cycle, so after the 20 ps
 uncertainty and the 60 ps spread its path may take 587 ps at SS. The same

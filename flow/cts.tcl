@@ -51,7 +51,7 @@ proc feed_buffers {targets} {
                 break
             }
             set inst [$driver getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match clocks.* [$inst getName]]} {
                 break
             }
             set input ""
@@ -69,48 +69,62 @@ proc feed_buffers {targets} {
     }
     return [lsort -unique $found]
 }
-set feed [feed_buffers {clocks.u_line_delay_0/A clocks.u_half_flop/CLK}]
+set feed [feed_buffers {clocks.u_line_delay_0/A clocks.u_half_flop/CLK clocks.u_quarter_flop/CLK}]
 if {[llength $feed] == 0 || [llength $feed] > 24} {
     error "cts: expected one to 24 feed buffers of the clock generator, found [llength $feed]: $feed"
 }
 # remove_buffers refuses buffers next to dont_touch cells, so by odb
-set block [ord::get_db_block]
-foreach name $feed {
-    set inst [$block findInst $name]
-    set input ""
-    set output ""
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal]} {
-            set input [$term getNet]
-        } elseif {[$term isOutputSignal]} {
-            set output [$term getNet]
+proc remove_tree_buffers {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set input ""
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+                set input [$term getNet]
+            } elseif {[$term isOutputSignal]} {
+                set output [$term getNet]
+            }
+        }
+        foreach load [$output getITerms] {
+            set owner [$load getInst]
+            if {$owner ne $inst} {
+                # the generator's cells are dont_touch; held again at once
+                set held [$owner isDoNotTouch]
+                $owner setDoNotTouch 0
+                $load disconnect
+                $load connect $input
+                $owner setDoNotTouch $held
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+            error "cts: tree buffer $name is still there"
         }
     }
-    foreach load [$output getITerms] {
-        set owner [$load getInst]
-        if {$owner ne $inst} {
-            # the generator's cells are dont_touch; held again at once
-            set held [$owner isDoNotTouch]
-            $owner setDoNotTouch 0
-            $load disconnect
-            $load connect $input
-            $owner setDoNotTouch $held
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
 }
-foreach name $feed {
-    if {[$block findInst $name] ne "NULL"} {
-        error "cts: feed buffer $name is still there"
-    }
-}
+remove_tree_buffers $feed
 puts "cts: removed [llength $feed] feed buffers of the clock generator: $feed"
 
 # the branches behind the generator now start together: even the trees
 # out again, by skew alone, before the macros and timing repair
 repair_clock_tree -no_timing
 puts "cts: tree evened out"
+
+# The bypass muxes' test inputs end the clk_line tree in functional mode,
+# where their arcs are cut, so the builder takes them for sinks and may put
+# a chain of buffers between the matched delay and a divided clock's mux. In
+# shift mode that chain delayed the clk_quarter tree by about 40 ps behind
+# clk_line, and line-to-quarter paths missed hold there. The muxes' inputs
+# are joined to the matched delay again, after the tree has been evened out.
+set bypass [feed_buffers {clocks.u_half_mux.u_cell/B1 clocks.u_quarter_mux.u_cell/B1
+    clocks.u_line_mux.u_cell/A1 clocks.u_line_mux.u_cell/B1}]
+remove_tree_buffers $bypass
+puts "cts: removed [llength $bypass] buffers before the bypass muxes' test inputs: $bypass"
 
 # mean of the early and late rising arrival at a pin, slow corner
 proc rise_arrival {pin} {
