@@ -320,10 +320,132 @@ while {1} {
     incr root_buffers
     estimate_parasitics -placement
 }
+# clock buffers in the pin channels on the channel's supply straps
+# A pin channel between two slot macros is 7 um of short rows with one or two
+# core M5 straps of each rail, and its rails on M1 and M2 are 18 nm wide. The
+# clock buffers there (the macros' own, and the leaves of the channel's
+# registers) draw the channel's largest steady current, and placed at the
+# channel's ends beside the macro pins they carried the worst static drop of
+# the die through up to 5 um of rail (2.12% VDD on the trial layout of the
+# clock generator change). Each one moves to the VDD strap of its row piece
+# nearest to it.
+# The macros' buffers are not yet on rows: legalize first.
+detailed_placement
+set strap_x {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] <= [dbu 0.2]} {
+            lappend strap_x [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < [dbu 12.0]} {
+        lappend channel_rows [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+}
+set channel_groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match macro_clock_* $name]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set piece ""
+    foreach row $channel_rows {
+        lassign $row x0 y0 x1
+        if {$y0 == $y && $x0 <= $x && $x < $x1} {
+            set piece $row
+            break
+        }
+    }
+    if {$piece eq ""} {
+        continue
+    }
+    dict lappend channel_groups $piece [list $x $inst]
+}
+# The buffers of one row piece stand side by side around its strap, on the
+# site grid, and stay fixed while the detailed placement moves the other
+# cells of the piece aside.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [string match TAPCELL* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set channel_fixed {}
+dict for {piece members} $channel_groups {
+    lassign $piece x0 y x1
+    # the VDD strap of the piece nearest to the buffers' mean centre
+    set centre 0
+    foreach member $members {
+        set inst [lindex $member 1]
+        set centre [expr {$centre + [lindex $member 0] + [[$inst getMaster] getWidth] / 2}]
+    }
+    set centre [expr {$centre / [llength $members]}]
+    set strap ""
+    foreach candidate $strap_x {
+        lassign $candidate sx sy0 sy1
+        if {$y < $sy0 || $y > $sy1 || $sx < $x0 || $sx > $x1} {
+            continue
+        }
+        if {$strap eq "" || abs($sx - $centre) < abs($strap - $centre)} {
+            set strap $sx
+        }
+    }
+    if {$strap eq ""} {
+        continue
+    }
+    # the free span around the strap, between the piece's end caps and taps
+    # (placed, not fixed, by the tap command)
+    if {[dict exists $fixed_cells $y]} {
+        foreach cell [dict get $fixed_cells $y] {
+            lassign $cell cx0 cx1
+            if {$cx1 <= $x0 || $cx0 >= $x1} {
+                continue
+            }
+            if {$cx0 + $cx1 <= 2 * $strap} {
+                set x0 [expr {max($x0, $cx1)}]
+            } else {
+                set x1 [expr {min($x1, $cx0)}]
+            }
+        }
+    }
+    set total 0
+    foreach member [lsort -integer -index 0 $members] {
+        incr total [[[lindex $member 1] getMaster] getWidth]
+    }
+    if {$total > $x1 - $x0} {
+        continue
+    }
+    set start [expr {max($x0, min($x1 - $total, $strap - $total / 2))}]
+    set start [expr {$x0 + (($start - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    if {$start + $total > $x1} {
+        continue
+    }
+    foreach member [lsort -integer -index 0 $members] {
+        set inst [lindex $member 1]
+        $inst setLocation $start $y
+        $inst setPlacementStatus FIRM
+        lappend channel_fixed $inst
+        incr start [[$inst getMaster] getWidth]
+    }
+}
+set channel_moved [llength $channel_fixed]
+puts "cts: [llength $channel_rows] channel row pieces, $channel_moved clock buffers moved onto their supply straps"
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
+foreach inst $channel_fixed {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_stage cts
