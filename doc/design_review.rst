@@ -105,11 +105,11 @@ before sign-off.
        3,700 pins at FF, and repair would crowd 7 um channels.
      - moderate
      - Macro read and write clock pins are tapped two tree levels above
-       their leaves, behind a buffer of their own, which puts them -5.8 to
-       39.7 ps (clk_half) and 17.9 to 33.0 ps (clk_quarter) ahead of their
-       clock's registers at SS rather than about 30 ps for every macro;
-       channels are 8.12 um, and the hold buffers are counted by class:
-       1,655 of the layout's 8,963 serve macro inputs.
+       their leaves, behind a buffer of their own, which puts them -9.3 to
+       26.0 ps (clk_half) and 9.3 to 32.3 ps (clk_quarter) ahead of their
+       clock's registers at SS in release 1.1 rather than about 30 ps for
+       every macro; channels are 8.12 um, and the hold buffers are counted
+       by class: 1,878 of the layout's 8,293 serve macro inputs.
      - FF hold report of the release run, ``make hold-buffers``
    * - DR-12
      - Placed R0 and MY in the south row, the slot-buffer macros' data pins
@@ -181,6 +181,7 @@ before sign-off.
        defines the divided clocks at the muxes for the builder, and delays the
        smaller clk_quarter tree at its root until its registers' mean arrival
        meets the other two. The SDC keeps the definitions at the divider
-       flops. A trial layout of this change read 351.5 ps on clk_line at SS.
+       flops. Release 1.1 reads 352.1 ps on clk_line at SS, 27.9 ps under the
+       limit.
      - every bench run, gate-level simulation, the four-state reset check,
        equivalence, the own clock and crossing reports on the routed layout

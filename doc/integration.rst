@@ -2,15 +2,15 @@ Integration
 ===========
 
 Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
-in ASAP7 (release 1.0). Its signal pins stand on the four edges as the
+in ASAP7 (release 1.1). Its signal pins stand on the four edges as the
 floorplan of the specification places them, on M4 to M7, and its supply
 pins are the M9 stripes of its power grid. The chip around it supplies three
 clocks, three resets and the two mode pins, and clocks its own registers on
 the block's ports at the block's mean clock arrival.
 
-Figures below are marked with the run that measured them. Run release-1.0
+Figures below are marked with the run that measured them. Run release-1.1
 is the release run: the whole sign-off run of the released layout, with the
-views built and checked on it (``runs/release-1.0.rst``).
+views built and checked on it (``runs/release-1.1.rst``).
 
 Views
 -----
@@ -86,11 +86,11 @@ Clock        Pin                     Frequency Source on the chip
              on M5
 ============ ======================= ========= ==================================
 
-Pin places are those of run release-1.0. The block divides clk_line by 2 and by
+Pin places are those of run release-1.1. The block divides clk_line by 2 and by
 4 itself, so no port is timed to a divided clock. In shift mode every clock
 pin runs at 100 MHz and the dividers are bypassed.
 
-Insertion and skew as built, in ps from the clock pin (run release-1.0,
+Insertion and skew as built, in ps from the clock pin (run release-1.1,
 own clock report on sign-off's parasitics, late derate; the mean is over the
 registers):
 
@@ -98,20 +98,21 @@ registers):
 Clock         Mean, SS   Latest, SS   Mean, FF   Latest, FF   Skew,   Skew,
                                                               SS      FF
 ============= ========== ============ ========== ============ ======= =======
-clk_line      359.6      379.1        231.7      250.7        33.6    29.0
-clk_half      357.6      374.7        229.3      251.1        36.8    32.9
-clk_quarter   378.0      384.7        239.4      247.5        19.6    18.4
-clk_trc       181.9      185.5        123.7      128.3        6.7     10.7
-pclk          65.5       66.2         40.1       41.1         1.4     1.8
+clk_line      335.2      352.1        214.4      229.0        28.1    24.5
+clk_half      333.1      353.6        209.2      231.6        36.4    31.1
+clk_quarter   336.1      352.8        212.6      228.6        29.9    26.2
+clk_trc       191.2      196.3        131.8      135.7        11.1    9.2
+pclk          75.7       76.3         45.8       46.5         1.2     2.0
 ============= ========== ============ ========== ============ ======= =======
 
 The limits are 380 ps of insertion on clk_line and 450 ps on the divided
 clocks, and 60 ps of skew in each domain. The macros' clock pins lead their
-clock's registers by -5.2 to 40.9 ps (clk_half) and 18.5 to 32.4 ps
-(clk_quarter) at SS. The worst clock slew was 39.4 ps (sign-off's clocks
+clock's registers by -9.3 to 26.0 ps (clk_half) and 9.3 to 32.3 ps
+(clk_quarter) at SS. The worst clock slew was 34.3 ps at TT (sign-off's clocks
 check). The arrival files of the Liberty view give the means measured from
-the pin without a driver (clk_line 323.5, 250.2 and 210.6 ps at SS, TT and
-FF; the reference register of each clock is named in the file).
+the pin without a driver, and the latest arrival (clk_line 323.5, 248.7 and
+208.2 ps at SS, TT and FF; the reference register of each clock is named in
+the file).
 
 Port timing
 -----------
@@ -120,21 +121,21 @@ The budgets are given in the section Port timing of the interface chapter.
 They count from the mean clock arrival at the block's registers, so the chip
 must balance its registers on these ports to that arrival at each corner, as
 the arrival files give it. Sign-off checks that the block's port registers
-stand close to that mean; its clocks check passed in run release-1.0, with
-the port registers within 18.8 ps of their clock's mean.
+stand close to that mean; its clocks check passed in run release-1.1, with
+the port registers within 18.6 ps of their clock's mean.
 
 Worst slack against the budgets, in ps, setup and hold, timed through the
-views by the harness (run release-1.0):
+views by the harness (run release-1.1):
 
 =============== ============== ============= =============
 Ports           SS             TT            FF
 =============== ============== ============= =============
-link receive    95.1, 59.8     199.3, 32.8   257.1, 15.8
-link transmit   67.2, 79.1     167.6, 46.5   220.0, 26.2
-trace in        157.1, 48.9    241.8, 26.6   289.0, 15.3
-trace out       126.7, 96.7    243.8, 64.2   310.0, 44.9
-APB in          4599.9, 66.0   4803.0, 38.7  4913.5, 25.1
-APB out         4905.9, 136.1  5012.3, 87.8  5071.1, 59.9
+link receive    96.2, 42.9     204.7, 25.3   262.8, 12.5
+link transmit   49.5, 80.9     157.4, 50.9   214.0, 32.5
+trace in        89.4, 47.8     202.9, 26.9   265.1, 14.7
+trace out       124.1, 65.5    238.7, 43.9   301.9, 30.4
+APB in          4608.9, 55.7   4807.6, 35.5  4918.2, 25.6
+APB out         4945.6, 143.2  5033.2, 94.9  5080.9, 67.0
 =============== ============== ============= =============
 
 Flat sign-off of the block reads more on the outputs (at SS, 100.0 ps of
@@ -179,7 +180,7 @@ Both mode pins are static and must be held in functional mode. The block has
 hold the clk_half flops, 14 to 16 the clk_quarter flops and 17 to 28 the
 clk_line flops, and all of them shift on clk_line in shift mode; chain 29
 holds the trace flops on clk_trc, and chains 30 and 31 the APB flops on pclk.
-In run release-1.0 the chains held 44 to 768 flops, and a shift simulation
+In run release-1.1 the chains held 44 to 768 flops, and a shift simulation
 of the final netlist moved every bit through every chain. The macros are not scanned, and the flops that are
 not scanned are listed in the section Scan of the specification.
 
@@ -203,19 +204,19 @@ M9, because M1 to M8 are blocked over the whole block.
 
 Sign-off assumes a bump site for each rail on a 50 um grid, with VDD and VSS
 25 um apart in both directions (the specification, section Power grid). In
-run release-1.0 the M9 stripes under those bumps were fed at 192 points on
+run release-1.1 the M9 stripes under those bumps were fed at 192 points on
 VDD and 165 on VSS.
 
 ========================================== ======================== ===========
 Figure                                     Value                    Run
 ========================================== ======================== ===========
-power on the workload test, TT             288.5 mW                 release-1.0
-static IR drop, VDD                        2.13% (14.9 mV)          release-1.0
-static IR drop, VSS                        1.66% (11.6 mV)          release-1.0
+power on the workload test, TT             288.2 mW                 release-1.1
+static IR drop, VDD                        1.46% (10.2 mV)          release-1.1
+static IR drop, VSS                        1.57% (11.0 mV)          release-1.1
 ========================================== ======================== ===========
 
 The limit on the IR drop is 2.5% for each rail. The drop is worst in the
-macro rows along the north and south edges. The kit's SRAM views carry no
+pin channels of the macro rows along the north and south edges. The kit's SRAM views carry no
 characterized power, so the macro figures rest on the estimates in the
 limits (2.4 mW for each slot-buffer macro and 0.8 mW for each schedule
 macro) and on what the views state, and the total and the drop are
@@ -224,11 +225,11 @@ estimates as well.
 Sign-off status
 ---------------
 
-Run release-1.0 gave SIGNOFF PASS, with 27 checks passed: timing at every
+Run release-1.1 gave SIGNOFF PASS, with 27 checks passed: timing at every
 corner and mode, the clock tree, electrical limits, LVS, DRC, routing, power,
 IR drop, the crossings and the equivalence of the final netlist among them.
-The block is signed off. Its open items (insertion margin, VDD drop margin,
-macro clock lead) are listed in the README with their figures.
+The block is signed off. Its open items (macro clock lead, the DRC windows
+that no draw has covered) are listed in the README with their figures.
 
 These are not covered by sign-off or by the views' checks:
 

@@ -169,24 +169,28 @@ buffer are SLVT, and the trunks run on M6 and M7. The clk_quarter tree has a
 fifth of clk_half's registers and fewer levels; the clock-tree step puts
 buffers at its root, behind the mux, until the mean arrival of its registers
 is within 8 ps of the later of the other two (four BUFx6f in the released
-layout), so that the ratio crossings see like trees in both modes.
+layout), so that the ratio crossings see like trees in both modes. The
+builder also takes the divided muxes' test inputs, whose arcs are cut in
+functional mode, for sinks and may put buffers before them; the step removes
+those, so that in shift mode the three trees still start together.
 
 The trees are built to one latency target. Insertion is at most 380 ps on
 clk_line and 450 ps on the divided clocks from the clk_line pin, skew is at
 most 60 ps over the registers of each domain, and the launch-to-capture
 arrival spread at every ratio-crossing flop pair is at most 60 ps at SS and
 FF. The insertion budget at SS, beside the latest clk_line sink of the
-released layout (late derate, sign-off's parasitics), is:
+released layout (release 1.1, late derate, sign-off's parasitics), is:
 
 =============================================== ======= ==========
 Segment, clk_line pin to the latest sink        Budget  Measured
 =============================================== ======= ==========
-pin to the trunk buffer's output                50      30
-trunk to ``clock_gen``, about 85 um             (above) 13
-matched delay (or divider flop), then the mux   120     86
-distribution to the clock gate                  110     113
-clock gate and the tree below it to the leaf    50      109
-sum, with 5% derate                             347     351
+pin to the trunk buffer's output                50      30.3
+trunk to ``clock_gen``, about 85 um (the wire   (above) 13
+in the first delay buffer's time)
+matched delay (or divider flop), then the mux   120     86.1
+distribution to the clock gate                  110     113.3
+clock gate and the tree below it to the leaf    50      109.4
+sum, with 5% derate                             347     352.1
 =============================================== ======= ==========
 
 Until version 1.0 a BUFx4 followed each DFFHQNx2 divider flop and the matched
@@ -198,8 +202,8 @@ use BUFx4 and BUFx6f cells on long wires, which is why the segment below the
 gate is twice its budget. Two fixes in the flow stay: long nets below a clock
 gate are routed on M6 and M7 like the trunks above it, and the ECO stage
 turns the tree buffers within two levels of each clock's latest sinks into
-BUFx16f. The released layout meets the clk_line limit by 28.5 ps and the
-divided clocks' by 93.5 ps.
+BUFx16f. The released layout (release 1.1) meets the clk_line limit by
+27.9 ps and the divided clocks' by 96.4 ps.
 
 A half-rate to line-rate crossing has one 667 ps cycle, so after the 20 ps
 uncertainty and the 60 ps spread its path may take 587 ps at SS. The same
@@ -209,9 +213,9 @@ path at FF.
 The macros' views are typical only, and their 50 ps hold on every input holds
 at every corner, so the macros' read and write clock pins are tapped ahead of
 their registers. The clock-tree step hangs each one two tree levels above its
-leaf, behind a BUFx16f of its own. In the released layout the macros lead the
-mean of their clock's registers by -5.8 to 39.7 ps on clk_half and 17.9 to
-33.0 ps on clk_quarter at SS. Taken further up, the buffers' wires loaded the
+leaf, behind a BUFx16f of its own. In the released layout (release 1.1) the
+macros lead the mean of their clock's registers by -9.3 to 26.0 ps on
+clk_half and 9.3 to 32.3 ps on clk_quarter at SS. Taken further up, the buffers' wires loaded the
 upper nets and made the whole clk_half and clk_quarter trees later. The macro
 inputs still take hold buffers (see the hold buffer count in the release run
 record), which the pin channels have room for.
@@ -479,6 +483,16 @@ straps alone. The solver put the drop of the new grid at 1.34%
 on VDD and 1.80% on VSS on a trial layout, against 4.58% and 5.60% for the
 signoff-3 layout by the same solver, which reads higher than sign-off; the
 sign-off figures are given in the release run record.
+
+A pin channel between two slot-buffer macros holds rows of about 6 um with
+one core M5 strap of each rail, and its M1 and M2 rails are 18 nm wide. The
+channel's largest steady current is its clock buffers: the macros' own clock
+buffers and the leaves of the channel's registers. Placed at the channel's
+ends beside the macro pins, they drew that current through up to 5 um of
+rail, and set the worst drop of the die (2.12% VDD on the layout of run
+record ``closure``). The clock-tree step therefore places every clock buffer
+of a channel row next to that row's VDD strap; sign-off then read 1.46% VDD
+and 1.57% VSS (release 1.1).
 
 Routing and cells
 -----------------

@@ -11,11 +11,18 @@ signoff-2       whole sign-off   +30.0      0       +2.4         none      620 (
 signoff-3       whole sign-off   +20.0      0       +7.6         none      620 (1)     241,645 with fill
 signoff-4       whole sign-off   +35.0      0       +1.6         none      644 (1)     not recorded
 release-1.0     whole sign-off   +36.8      0       +9.5         none      0           116,666
+trial-bf67a89   whole sign-off   not kept   -       -15.7        none      0           not recorded
+release-1.1     whole sign-off   +45.6      0       +8.6         none      0           115,879
 =============== ================ ========== ======= ============ ========= =========== ========================
 
-release-1.0, recorded in ``release-1.0.rst``, is the release run: SIGNOFF
-PASS; its figures are in ``signoff.csv`` and ``layout.png`` is its routed
-layout. The trials between signoff-3 and the release are in ``closure.rst``.
+release-1.1, recorded in ``release-1.1.rst``, is the release run: SIGNOFF
+PASS; its figures are in ``signoff.csv``, ``layout.png`` is its routed layout
+and ``crossings-1.1.rst`` its crossing report. release-1.0, recorded in
+``release-1.0.rst``, was the release before it (SIGNOFF PASS). The trials
+between signoff-3 and release 1.0, and between the two releases, are in
+``closure.rst``; trial-bf67a89 is the whole sign-off run of the clock
+generator change before the bypass inputs were mended, which failed only
+slack, on hold in shift mode; its setup figures were not kept.
 
 depth6-place is the first placement at DEPTH 6, which led to DEPTH 2
 (specification, section Units). signoff-1 is recorded in ``signoff-1.rst``.
@@ -30,8 +37,8 @@ signoff-2 is recorded in ``signoff-2.rst``: power, IR and DRC failed, and the
 clock tree missed 380 ps on clk_line. signoff-3, recorded in
 ``signoff-3.rst``, is the run of the frozen design: 26 checks pass, IR drop
 fails, DRC is open on a 'tool:' row, and every own check passes. Its figures
-are in ``signoff.csv``, written by ``signoff run --record``; ``layout.png`` is
-its routed layout (signal layers M1 to M7). signoff-4, recorded in
+were written to ``signoff.csv`` by ``signoff run --record``, which the release
+runs have overwritten since (the file's history keeps them). signoff-4, recorded in
 ``signoff-4.rst``, tried a denser M8 and M9 mesh: IR drop passed and the
 run read SIGNOFF OPEN, but the own clock report missed 380 ps on clk_line by
 2 ps, so the grid was reverted.
@@ -44,6 +51,13 @@ Run signoff-3's flow at 8 threads, from the stage logs' times: synthesis
 tree with repair 46 s, routing with repair 53 s, final stage 13 s, GDS merge
 3 min 26 s; 6 min 10 s in all. The whole sign-off run took 47 min at
 ``-j 8``.
+
+The release-1.1 run (``make signoff`` of commit bd5ccc5, from the times of
+the files that each step wrote): the flow to GDS 6 min 6 s (synthesis 11 s,
+placement 28 s, clock tree 40 s, routing 54 s, ECO stage 28 s, final stage
+13 s, GDS merge about 3 min), the views 54 s, the whole sign-off run at
+``-j 8`` 42 min, then the own checks, the views check and the equivalence
+check 2 min; 51 min 14 s in all.
 
 Up to commit cb21815 the landing check ran every stage in turn. The table
 gives the stages of two such runs, ci-516befb (61 min 17 s) and the landing

@@ -147,3 +147,71 @@ no layout for them; with their cells left empty, sign-off takes them as black
 boxes by their LEF pins. Run on the signoff-3 layout with such a GDS:
 ``drc`` 4 of 4 items passed, ``lvs`` 7 of 7, and sign-off noted that nothing
 failed under the 'tool:' row, which was withdrawn (commit 380e7d0).
+
+After release 1.0
+-----------------
+
+Release 1.0 met the clk_line insertion limit by 0.9 ps and VDD drop by 0.37
+points. The segments of its latest clk_line sink at SS (sign-off's
+parasitics, late derate) put 118 ps in the clock generator::
+
+    clk_line pin to the trunk buffer's output        30.1
+    trunk buffer to the matched delay's output       89.2   (four buffers)
+    bypass mux                                       28.3
+    tree from the mux to the clock gate             105.0
+    clock gate and the tree below it                126.5
+    latest sink                                     379.1
+
+On the divided branch the DFFHQNx2 divider flop took 74 ps from the trunk
+buffer (its clock-to-output with the wire to it), the BUFx4 behind it 26 ps
+and the mux 25 ps. The flop's Liberty table at SS gives 47 to 54 ps for
+DFFHQNx1 and 54 to 62 ps for DFFHQNx2 at 1.4 to 2.9 fF. Review row DR-18
+changed the generator: DFFHQNx1 divider flops drive their muxes directly and
+the matched delay is three buffers. The clock-tree step now defines the
+divided clocks at the muxes for the builder. Trials, each the flow at 8
+threads with the own reports on sign-off's parasitics (ps at SS)::
+
+    trial                                   line max  half max  quarter max  skew max  spread max
+    release 1.0                             379.1     374.7     384.7        36.8      30.1
+    two-buffer matched delay                332.2     375.8     291.7        65.4      62.5 (FF)
+    three buffers, quarter root buffers     351.5     356.5     350.5        40.4      42.5
+    and channel clock buffers on straps     352.1     353.6     352.8        36.4      39.4
+
+With two buffers the line branch reached its mux 14 ps before the divided
+ones (113.9 against 127.9 ps). The clk_quarter tree, with a fifth of
+clk_half's registers, reached them 55 ps early by the placement estimate;
+in release 1.0 a chain of builder buffers in front of the quarter flop's
+clock pin, which the feed-buffer removal did not look for, had made up for
+it by chance. The step now puts BUFx6f buffers at the quarter tree's root,
+behind its mux, one at a time until its registers' mean arrival is within
+8 ps of the later of the other two (four buffers, 308.2 to 360.3 ps against
+363.1 ps by the placement estimate).
+
+The whole sign-off run of the three-buffer trial (commit bf67a89) failed
+only slack: hold in shift mode at TT (-5.3 ps, 2 endpoints) and FF (-15.7 ps,
+11 endpoints), clocks.release_divided to clocks.quarter_rst. Its report
+showed three tree buffers between the matched delay and the clk_quarter
+mux's test input, which delayed the quarter tree by 42 ps at FF in shift
+mode alone: in functional mode that input's arc is cut, so the builder had
+taken it for a sink. The step now removes buffers before the bypass muxes'
+test inputs after the tree is evened out; on that layout sign-off's slack
+check then passed 42 of 42 (setup +19.2 ps, hold +9.5 ps).
+
+The same run read 2.12% VDD and 1.88% VSS. Its worst instances were the
+macros' clock buffers (BUFx16f) at the ends of the slot-buffer pin channels,
+next to the macro pins. A channel's rows are 6 um pieces with 18 nm rails on
+M1 and M2 and one core M5 strap of each rail, so a buffer at the channel's
+end draws its current through up to 5 um of rail. Sign-off's IR script,
+solved in the layout tool with that run's powers on copies of its layout::
+
+    case                                                     VDD %   VSS %
+    as built                                                 2.12    1.88
+    macro clock buffers moved onto the channel's VDD strap   1.73    -
+    and every clock buffer of the channels                   1.31    1.67
+
+The clock-tree step now moves each clock buffer of a channel row piece to the
+piece's VDD strap, side by side and fixed while the detailed placement moves
+the other cells aside (285 buffers on the trial layout). With that flow the
+same solver read 1.46% VDD and 1.56% VSS, and sign-off's slack check passed
+42 of 42 (setup +45.6 ps, hold +8.6 ps). The release run record gives the
+figures of the signed layout.

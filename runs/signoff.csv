@@ -4,16 +4,16 @@ nebo_vwr,bench_slots_per_cycle,0.9961
 nebo_vwr,bench_throughput_gbps,768
 nebo_vwr,bench_window_end_ns,329315
 nebo_vwr,bench_window_start_ns,328632
-nebo_vwr,cell_area_um2,16739.8
+nebo_vwr,cell_area_um2,16595.5
 nebo_vwr,core_area_um2,50726.4
 nebo_vwr,die_area_um2,52718.6
 nebo_vwr,excepted_endpoints,368
 nebo_vwr,exceptions,11
-nebo_vwr,hold_slack_ns,0.009462
+nebo_vwr,hold_slack_ns,0.008577
 nebo_vwr,max_delays_ns,15.6667
 nebo_vwr,period_ns,0.666667
-nebo_vwr,power_mw,288.453
-nebo_vwr,setup_slack_ns,0.036839
-nebo_vwr,synth_cells,95007
+nebo_vwr,power_mw,288.152
+nebo_vwr,setup_slack_ns,0.045576
+nebo_vwr,synth_cells,94610
 nebo_vwr,timed_endpoints,85840
-nebo_vwr,wire_length_um,1.32716e+06
+nebo_vwr,wire_length_um,1.31372e+06

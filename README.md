@@ -9,75 +9,75 @@ links with different multiplexing ratios and frame phases. The block also
 carries the trace engine's 384-bit bus through two clk_trc stages. It is one
 flat level, `nebo_vwr`, with 48 SRAM macros.
 
-![Routed layout of release 1.0, signal layers M1 to M7](runs/layout.png)
+![Routed layout of release 1.1, signal layers M1 to M7](runs/layout.png)
 
-**Release 1.0, commit 8cde298: signed off.** The release run
-(`runs/release-1.0.rst`) is `make signoff` from a clean checkout of that
+**Release 1.1, commit bd5ccc5: signed off.** The release run
+(`runs/release-1.1.rst`) is `make signoff` from a clean checkout of that
 commit: the flow to GDS, the views, the whole sign-off run in both modes at
 the slow, typical and fast corners, the own checks and the equivalence check,
 all on the same layout. Sign-off printed **SIGNOFF PASS** (27 checks passed;
-lock, frozen, antenna, rebuilt, levels, faults and record not applicable).
-Later commits touch the views check's top-level harness and documents only.
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable),
+and every own check, the views check and the equivalence check passed. Later
+commits touch documents and run records only. Release 1.0 (commit 8cde298,
+`runs/release-1.0.rst`) was signed off too, with the clk_line insertion
+limit met by 0.9 ps; release 1.1 changes the clock generator (review row
+DR-18) and the clock-tree step, which the closure record
+(`runs/closure.rst`) describes.
 
 ## Targets and results
 
-Figures from the release run of commit 8cde298. The block is one level, so
+Figures from the release run of commit bd5ccc5. The block is one level, so
 these flat timing figures are the sign-off timing itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | sign-off bench, `+test=workload` |
 | Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency` |
-| Setup at SS, both modes, 5% OCV | no negative slack | +36.8 ps (42 of 42 slack items) | release-1.0 |
-| Hold at every corner | no negative slack | +9.5 ps | release-1.0 |
-| Router violations, opens, shorts | none | 0 | release-1.0, routing |
-| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.0 |
-| DRC | no rule that stock blocks keep | none (112 of 560 windows; two more draws, seeds 2 and 3, also none) | release-1.0 |
-| Static IR drop | 2.5% per rail | 2.13% VDD, 1.66% VSS | release-1.0 |
-| Power | none set | 288.5 mW at TT on the workload | release-1.0 |
-| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.0 |
-| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check) | release-1.0 |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 16 of 20 control (80%) | release-1.0 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | release-1.0 |
-| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 379.1 / 374.7 and 384.7 ps | own clock report, release-1.0 |
-| Skew per domain, SS and FF | 60 ps | at most 36.8 ps | own clock report, release-1.0 |
-| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 30.1 ps (`runs/crossings-1.0.rst`) | own crossing report, release-1.0 |
-| SLVT share | at most 28% | 9.84% of standard cells | own check, release-1.0 |
-| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.0 |
-| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.0 |
-| Hold buffers | counted by class | 8,963 of 116,666 placed cells (10,249 in signoff-3) | own hold count, release-1.0 |
+| Setup at SS, both modes, 5% OCV | no negative slack | +45.6 ps (42 of 42 slack items) | release-1.1 |
+| Hold at every corner | no negative slack | +8.6 ps | release-1.1 |
+| Router violations, opens, shorts | none | 0 | release-1.1, routing |
+| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.1 |
+| DRC | no rule that stock blocks keep | none (112 of 560 windows) | release-1.1 |
+| Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | release-1.1 |
+| Power | none set | 288.2 mW at TT on the workload | release-1.1 |
+| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.1 |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check) | release-1.1 |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 control (85%) | release-1.1 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | release-1.1 |
+| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.1 |
+| Skew per domain, SS and FF | 60 ps | at most 36.4 ps | own clock report, release-1.1 |
+| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 39.4 ps (`runs/crossings-1.1.rst`) | own crossing report, release-1.1 |
+| SLVT share | at most 28% | 11.43% of standard cells | own check, release-1.1 |
+| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.1 |
+| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.1 |
+| Hold buffers | counted by class | 8,293 of 115,879 placed cells (10,249 in signoff-3, 8,963 in release-1.0) | own hold count, release-1.1 |
 
 ## Closed and open
 
-Closed: the full-size RTL and its freeze (with one change after it, review
-row DR-17), the bench and its function checks, the constraints for both
-modes with the divided clocks defined at their divider flops, the flow from
-synthesis to GDS with the ECO stage on the routed database, the power grid
-(IR drop met on both rails), DRC (the macros' cells stay empty as black boxes,
-which removed the M4.S.2 markers), LVS, timing, the clock targets, the
-crossing report, the hand-off views and their check in a top-level harness,
-the integration notes, and every own check with its self-test.
+Closed: the full-size RTL and its freeze (with two changes after it, review
+rows DR-17 and DR-18), the bench and its function checks, the constraints for
+both modes with the divided clocks defined at their divider flops, the flow
+from synthesis to GDS with the ECO stage on the routed database, the power
+grid (IR drop met on both rails with about 0.9 points to spare), DRC (the
+macros' cells stay empty as black boxes, which removed the M4.S.2 markers),
+LVS, timing, the clock targets (clk_line insertion 27.9 ps under its limit),
+the crossing report, the hand-off views and their check in a top-level
+harness, the integration notes, and every own check with its self-test.
 `signoff/pending` is empty.
 
-Open, with their figures from release-1.0 (none is a sign-off item):
+Open, with their figures from release-1.1 (none is a sign-off item):
 
-- clk_line insertion meets its 380 ps limit by 0.9 ps; the 20 ps margin that
-  the closure plan asked for is not reached. The tree builder's tree from
-  the clock mux to the registers takes 231 ps against 160 ps budgeted
-  (specification, section Clocks; trials in `runs/closure.rst`).
-- VDD drop is 2.13% against 2.5%, worst at the macros' clock buffers in the
-  north slot-buffer row; the margin is 0.37 points.
-- The macros lead their clock's registers by -5.2 to 40.9 ps (clk_half) and
-  18.5 to 32.4 ps (clk_quarter) rather than about 30 ps each; 1,655 hold
-  buffers serve macro inputs, and 3,607 serve ratio crossings, which pay the
+- The macros lead their clock's registers by -9.3 to 26.0 ps (clk_half) and
+  9.3 to 32.3 ps (clk_quarter) at SS rather than about 30 ps each; 1,878 hold
+  buffers serve macro inputs, and 3,525 serve ratio crossings, which pay the
   5% derate on trees that part at the clock generator.
-- The DRC deck checks a fifth of the windows in each draw; the release draw
-  and seeds 2 and 3 are recorded, so the die is not covered whole.
-- Three of thirty mutants and four of twenty control mutants survive;
+- The DRC deck checks a fifth of the windows in each draw. Release 1.0's
+  layout passed three draws (the release's, seeds 2 and 3); release 1.1's
+  draws are listed in its run record, so the die is not covered whole.
+- Three of thirty mutants and three of twenty control mutants survive;
   `tb/README.rst` gives each its reason (equivalent, or a listed miss).
 - The clean checkout of the release run stood outside the workspace, so
-  sign-off's lock check was not applicable there; it passed in the project's
-  own checkout on the same commit.
+  sign-off's lock check was not applicable there.
 
 ## RTL freeze
 
@@ -86,9 +86,11 @@ DEPTH 2, 94,621 cells from synthesis, and the outline that 56% utilization at
 1.4:1 gives from that netlist: core 266.490 x 190.350 um, die 270.810 x
 194.670 um, frozen as `CORE_SIZE` in `flow/flow.mk`. From here an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit. One such change was made: each port's clk_half gate takes its own
-enable flop (review row DR-17), so the release netlist has 95,007 cells by
-sign-off's count.
+commit. Two such changes were made: each port's clk_half gate takes its own
+enable flop (review row DR-17), and the clock generator's divider flops drive
+their bypass muxes directly, with a matched delay of three buffers (review
+row DR-18, from the 0.9 ps insertion margin of release 1.0). The release 1.1
+netlist has 94,610 cells by sign-off's count.
 
 ## Layout of the repository
 
