@@ -1,11 +1,11 @@
 closure: IR drop, clock trees, hold and DRC after signoff-3
 ============================================================
 
-This record covers the trial layouts between run signoff-3 and the release
-run. Each trial is the flow of the working tree at 8 threads unless noted, and
+This record covers the trial layouts between run signoff-3 and release 1.0,
+and (section After release 1.0) those between release 1.0 and release 1.1. Each trial is the flow of the working tree at 8 threads unless noted, and
 its clock figures are the own clock report on sign-off's parasitics of that
-layout (``signoff run --only parasitics``). The release run record gives the
-figures of the signed layout.
+layout (``signoff run --only parasitics``). The release run records give the
+figures of the signed layouts.
 
 Static IR drop
 --------------
