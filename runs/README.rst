@@ -107,7 +107,8 @@ about 30 minutes is the longest step, beside the floorplan check, the
 equivalence check and the early run at ``-j 1``, then the own reports). A
 dry run of the same kind from a clean clone of commit bd5ccc5, the flow of
 release 1.1, passed in 40 min 33 s (function half 10 min 44 s, layout half
-40 min 33 s, every check in both halves passed). With
+40 min 33 s; every check in both halves passed, and the lock check was not
+applicable in the clone, which stands outside the workspace). With
 ``LAYOUT_CHECKS=routing,slack,parasitics`` the routed run would leave sdc,
 constrained and exceptions to the early run and the landing check would take
 about 21 min; only the routed run judges the port budgets against the mean
