@@ -17,7 +17,9 @@ clk_quarter tree delayed at its root to the other trees' mean, clock buffers
 in the pin channels placed on the channel's supply straps).
 
 Verdict: **SIGNOFF PASS**, 27 checks passed; not applicable: lock (the clean
-clone stands outside the workspace, so sign-off found no lock to compare),
+clone stands outside the workspace, so sign-off found no lock to compare; the
+same command in the project's own checkout, ``--only lock`` on commit
+2378647, passed 2 of 2 items),
 frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
 record (the figures were written to ``runs/signoff.csv``).
 
@@ -175,13 +177,37 @@ and hold slack, ps)::
 Every port, the APB and the scan ports met at SS, TT and FF (port timing:
 PASS).
 
+DRC on other windows
+--------------------
+
+Sign-off's deck checks a fifth of the die's windows, drawn by a seed. Runs of
+``signoff run --only drc --seed N`` on the release build's layout and GDS,
+each with its own ``--out``::
+
+    draw       result                           markers in stock rules (not judged)
+    release    PASS drc 3 of 3 items passed     148,388 in 16 rules
+    seed 2     PASS drc 3 of 3 items passed     153,928 in 16 rules
+    seed 3     PASS drc 3 of 3 items passed     151,580 in 16 rules
+    seed 4     PASS drc 3 of 3 items passed     144,583 in 15 rules
+    seed 5     PASS drc 3 of 3 items passed     152,043 in 13 rules
+
+No marker lies in a rule that stock blocks keep. The markers of all five
+draws lie in the same 16 rules as release 1.0's: GATE.S.1, LIG.LISD.S.7,
+LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
+V1.S.4, and the AUX.2 rules of V2, V4, V5, V6 and V7. Sign-off does not list
+the windows it draws. Each window's GDS, keyed by the centre of its
+front-end shapes on a 5 um grid (a count of our own, approximate where a
+window holds none), gives about 298 distinct windows of the 560 over the
+five draws, so about half of the die is covered.
+
 Open after this run
 -------------------
 
 - The macros lead their registers by -9.3 to 26.0 ps on clk_half and 9.3 to
   32.3 ps on clk_quarter at SS, not about 30 ps each; 1,878 hold buffers
   serve macro inputs and 3,525 serve ratio crossings.
-- The DRC deck checks a fifth of the windows in each draw; this run's draw
-  found no rule beyond the stock ones.
+- The DRC deck checks a fifth of the windows in each draw; five draws (the
+  release's and seeds 2 to 5) found no rule beyond the stock ones and cover
+  about half of the windows.
 - Three mutants of thirty and three of twenty control mutants survive
   (equivalent or missed, with reasons in ``tb/README.rst``).

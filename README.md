@@ -37,7 +37,7 @@ these flat timing figures are the sign-off timing itself.
 | Hold at every corner | no negative slack | +8.6 ps | release-1.1 |
 | Router violations, opens, shorts | none | 0 | release-1.1, routing |
 | LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.1 |
-| DRC | no rule that stock blocks keep | none (112 of 560 windows) | release-1.1 |
+| DRC | no rule that stock blocks keep | none (112 of 560 windows; seeds 2 to 5 also none) | release-1.1 |
 | Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | release-1.1 |
 | Power | none set | 288.2 mW at TT on the workload | release-1.1 |
 | Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.1 |
@@ -71,13 +71,14 @@ Open, with their figures from release-1.1 (none is a sign-off item):
   9.3 to 32.3 ps (clk_quarter) at SS rather than about 30 ps each; 1,878 hold
   buffers serve macro inputs, and 3,525 serve ratio crossings, which pay the
   5% derate on trees that part at the clock generator.
-- The DRC deck checks a fifth of the windows in each draw. Release 1.0's
-  layout passed three draws (the release's, seeds 2 and 3); release 1.1's
-  draws are listed in its run record, so the die is not covered whole.
+- The DRC deck checks a fifth of the windows in each draw. Release 1.1's
+  layout passed five draws (the release's and seeds 2 to 5), which cover
+  about half of the 560 windows, so the die is not covered whole.
 - Three of thirty mutants and three of twenty control mutants survive;
   `tb/README.rst` gives each its reason (equivalent, or a listed miss).
 - The clean checkout of the release run stood outside the workspace, so
-  sign-off's lock check was not applicable there.
+  sign-off's lock check was not applicable there; it passed in the project's
+  own checkout.
 
 ## RTL freeze
 
