@@ -196,7 +196,7 @@ draws lie in the same 16 rules as release 1.0's: GATE.S.1, LIG.LISD.S.7,
 LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
 V1.S.4, and the AUX.2 rules of V2, V4, V5, V6 and V7. Sign-off does not list
 the windows it draws. Each window's GDS, keyed by the centre of its
-front-end shapes on a 5 um grid (a count of our own, approximate where a
+front-end shapes on a 5 um grid (a count made for this record, approximate where a
 window holds none), gives about 298 distinct windows of the 560 over the
 five draws, so about half of the die is covered.
 
