@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include eco/eco.mk
 
 .PHONY: all ci ci-function ci-layout ci-layout-checks ci-layout-timing model signoff early power-sources picture \
     self-tests

@@ -285,7 +285,9 @@ Address  Name         Access Function
 0x0000   ID           R      ``0x4E565752``
 0x0004   CYCLE_LEN    RW     bits 8:0 hold L (even, 2 to 256), reset value 256
 0x0008   STATUS       R      bit 0: line group out of reset; bit 1: every
-                             receiver and transmitter stopped
+                             receiver and transmitter stopped; bit 2 ERRORS:
+                             an error counter of some port is non-zero
+                             (added in release 1.2)
 ======== ============ ====== ===================================================
 
 A write to ``CYCLE_LEN`` ends with ``pslverr`` and changes nothing if any
@@ -300,7 +302,9 @@ Offset   Name              Access Function
 0x00     PORT_CTRL         RW     bit 0 RX_EN, bit 1 TX_EN, bits 6:4 RX_FILL,
                                   bits 10:8 TX_FILL; reset value 0
 0x04     PORT_STATUS       R      bit 0 receiver runs, bit 1 transmitter runs,
-                                  bit 2 receiver in frame
+                                  bit 2 receiver in frame, bit 3 ERRORS: an
+                                  error counter of port p is non-zero (added
+                                  in release 1.2)
 0x08     RX_SLOTS          RC     slots written into the buffer, 32 bits,
                                   wrapping
 0x0C     TX_SLOTS          RC     slots sent, zero slots included, 32 bits,
@@ -318,6 +322,39 @@ Offset   Name              Access Function
 RC counters are read as one value taken at one instant in the line group.
 A write of any value clears the counter. When an event and a clearing write
 meet in one cycle, the counter reads zero afterwards.
+
+Error summary
+~~~~~~~~~~~~~
+
+The error counters are ``HEADER_ERRORS``, ``CRC_ERRORS``, ``FRAME_ERRORS``,
+``PARITY_ERRORS``, ``CONFLICTS`` and ``SCHEDULE_ERRORS``. ``RX_SLOTS``,
+``TX_SLOTS`` and ``TX_FRAMES`` do not count. ``PORT_STATUS`` bit 3 of port p is
+1 when at least one of port p's six error counters is non-zero, and ``STATUS``
+bit 2 is 1 when that holds for at least one port. A bit reads 0 again once
+every counter behind it has been cleared. Release 1.1 reads both bits as zero.
+
+The line group decides a read of ``STATUS`` or ``PORT_STATUS`` on a rising
+clk_quarter edge, the deciding edge. This is the fourth rising clk_quarter
+edge after the rising pclk edge on which the APB slave raises its request,
+which is the second rising pclk edge of the transfer when no earlier answer is
+still being withdrawn. The ERRORS bits are taken on the rising clk_line edge
+one clk_line cycle before the deciding edge, so they show every counter as it
+stood in the clk_line cycle before that edge. A counter change on the rising
+clk_line edge two cycles before the deciding edge is seen by the read. A
+change on the last clk_line edge before the deciding edge, or on the deciding
+edge itself, is not seen, and is seen by a read decided on any later
+clk_quarter edge. The half counters change only on rising clk_half edges, so a
+change on the clk_half edge one clk_half cycle before the deciding edge is
+seen, and a change on the deciding edge is not.
+
+``HEADER_ERRORS``, ``CRC_ERRORS`` and ``FRAME_ERRORS`` are line counters,
+which change on rising clk_line edges. ``PARITY_ERRORS``, ``CONFLICTS`` and
+``SCHEDULE_ERRORS`` are half counters. A saturated counter stays non-zero. A
+clearing write is decided on a clk_quarter edge like a read, and the counter
+reads zero from the second rising clk_line edge after that edge (line
+counters) or from the next rising clk_quarter edge (half counters). Both bits
+read 0 in the first access after a line reset, since the reset clears the
+counters.
 
 A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
 stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
