@@ -40,23 +40,27 @@ SIGNOFF_JOBS ?= 8
 
 # The own checks run after sign-off whatever its verdict, and the target
 # fails when any part does.
+# Release 1.1's database is signed off first, then the ECO on it.
 signoff: final views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
+	    $(MAKE) eco-signoff || status=1; \
 	    exit $$status
 
 # The landing checks run as two halves side by side (scripts/ci_halves.sh).
 # Core counts are fixed so that both fit on 15 cores: the function run 4 and
 # the flow 8, then after routing the timing run 6 with its routing check's 4,
-# equivalence 4 and the early run 1.
+# equivalence 4 and the early run 1. The ECO's layout, frozen check and
+# equivalence follow once the floorplan check and the early run are done.
 ci:
 	scripts/ci_halves.sh
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j 4
 	$(MAKE) self-tests
+	$(MAKE) ci-eco-function
 
-ci-layout: ci-layout-checks ci-layout-timing
+ci-layout: ci-layout-checks ci-layout-timing ci-eco-layout
 	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
 	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_eco.def
 

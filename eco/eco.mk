@@ -11,7 +11,8 @@ ECO_LOGIC := $(ECO_DIR)/logic/errors_logic.v
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_LAYOUT_ENV = RESULTS_DIR=$(ECO_DIR) ECO_BASE_DIR=$(BUILD_DIR) ECO_LOGIC_NETLIST=$(ECO_LOGIC)
 
-.PHONY: eco-source eco-synth eco-logic eco-place eco-route eco-final eco-signoff eco-own-checks
+.PHONY: eco-source eco-synth eco-logic eco-place eco-route eco-final eco-signoff eco-own-checks eco-views \
+    eco-views-check eco-equivalence ci-eco-function ci-eco-layout
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -64,3 +65,37 @@ $(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/eco_1_logic.odb $(ECO_SUMS)/route.sum
 $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/eco_2_route.odb $(ECO_SUMS)/final.sum
 	$(ECO_LAYOUT_ENV) $(call layout_run,eco/final.tcl,$(ECO_LOGS)/eco_final.log)
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/7_final.def $@ > $(ECO_LOGS)/eco_merge.log 2>&1
+
+# sign-off of the ECO layout, then the own checks, the views and equivalence on it
+ECO_SIGNOFF_DIR := build/signoff/nebo_vwr-eco
+ECO_CHECKS = BUILD_DIR=$(ECO_DIR) RESET_FILES="$(ECO_RTL) $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)" \
+    TIMING_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef TIMING_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef
+ECO_EQUIVALENCE = BUILD_DIR=$(ECO_DIR) EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
+
+eco-signoff: eco-final eco-synth
+	status=0; signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	    $(MAKE) -k eco-own-checks eco-views-check eco-equivalence || status=1; \
+	    exit $$status
+
+eco-own-checks:
+	$(MAKE) -k own-checks $(ECO_CHECKS)
+
+# the views' rules are the base's, run in the ECO's folder on its final stream
+eco-views:
+	$(MAKE) views BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/$(DESIGN).gds
+
+eco-views-check: eco-views
+	$(MAKE) views-check BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/$(DESIGN).gds
+
+eco-equivalence:
+	$(MAKE) equivalence $(ECO_EQUIVALENCE) EQUIVALENCE_DEF=$(ECO_DIR)/7_final.def
+
+# landing checks of the ECO: its bench with the function half, and its routed
+# layout, frozen check and equivalence with the layout half
+ci-eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only design,bench --out $(CI_DIR)/eco_function -j 2
+
+ci-eco-layout: eco-route eco-synth
+	signoff run $(ECO_CONFIG) --only frozen --out $(CI_DIR)/eco_frozen -j 1 \
+	    -D layout=$(ECO_DIR)/eco_2_route.def -D start=$(BUILD_DIR)/6_eco.def
+	$(MAKE) equivalence $(ECO_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(ECO_DIR)/eco_2_route.def

@@ -48,10 +48,11 @@ foreach net [dict keys $start_nets] {
 close $file
 
 # the two held summary flops
-# They take the type and scan enable of the held port status
-# register whose scan input they take over, and are stitched ahead of it.
-set neighbour [find_instance {registers.rx_running_held[0]$_DFFE_PP_}]
-set flop_master [$neighbour getMaster]
+# They stand near the held port status registers, take the size, clock
+# leaf and scan enable of the register whose scan input they take over, and
+# are stitched ahead of it. They are of the fastest threshold, for the long
+# paths from the counters.
+set anchor [find_instance {registers.rx_running_held[0]$_DFFE_PP_}]
 
 # the cells between a clock leaf and its root, stopping at a clock gate
 proc leaf_gate {net} {
@@ -80,11 +81,11 @@ proc leaf_gate {net} {
 }
 
 # clock leaf of the new flops
-# Of the clk_line leaves within 40 um, the one whose arrival at the slow
-# corner lies nearest the mean of the counters that feed the summary, but
-# not after it, so that the new paths lose no setup time to the tree. A
+# Of the scan flops on clk_line within 40 um, the one whose clock arrives at
+# the slow corner nearest the mean of the counters that feed the summary,
+# but not after it, so that the new paths lose no setup time to the tree. A
 # leaf behind a clock gate is passed over, or a stopped port would hold the
-# summary.
+# summary, and so is a flop at the head of a chain.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco_start.spef
 foreach corner {slow fast} {
@@ -97,27 +98,33 @@ foreach pin [get_pins -hierarchical {registers.u_line_counters.g_port*.u_header.
     incr count
 }
 set target [expr {$sum / $count}]
-lassign [$neighbour getLocation] near_x near_y
-set leaf [pin_net $neighbour CLK]
-set leaf_arrival [get_property [get_pins -of_objects [get_cells [$neighbour getName]] -filter "name == CLK"] arrival_max_rise]
+lassign [$anchor getLocation] near_x near_y
+set neighbour $anchor
+set leaf_arrival [get_property [get_pins -of_objects [get_cells [$anchor getName]] -filter "name == CLK"] arrival_max_rise]
 foreach pin [all_registers -clock [get_clocks clk_line] -clock_pins] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    if {abs($x - $near_x) + abs($y - $near_y) > [dbu 40]} {
+    if {abs($x - $near_x) + abs($y - $near_y) > [dbu 40] || ![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival <= $target && abs($arrival - $target) < abs($leaf_arrival - $target)
-        && [leaf_gate [pin_net $inst CLK]] eq ""} {
-        set leaf [pin_net $inst CLK]
+    if {$arrival > $target || abs($arrival - $target) >= abs($leaf_arrival - $target)} {
+        continue
+    }
+    set chain_driver [[pin_net $inst SI] getFirstOutput]
+    if {$chain_driver ne "NULL" && [leaf_gate [pin_net $inst CLK]] eq ""} {
+        set neighbour $inst
         set leaf_arrival $arrival
     }
 }
+set leaf [pin_net $neighbour CLK]
+set flop_name [regsub {_ASAP7_75t_[A-Z]+$} [[$neighbour getMaster] getName] _ASAP7_75t_SL]
+set flop_master [$db findMaster $flop_name]
 if {[leaf_gate $leaf] ne ""} {
     error "eco: the clock leaf [$leaf getName] lies behind [leaf_gate $leaf]"
 }
-puts [format "eco: clock leaf %s, arrival %.1f ps against the counters' mean of %.1f ps" [$leaf getName] \
-    $leaf_arrival $target]
+puts [format "eco: clock leaf %s of %s, arrival %.1f ps against the counters' mean of %.1f ps" [$leaf getName] \
+    [$neighbour getName] $leaf_arrival $target]
 
 set flops {}
 foreach name {registers.errors_held$_DFFE_PP_ registers.port_errors_held$_DFFE_PP_} {

@@ -39,10 +39,6 @@ proc changed_nets {} {
             dict set nets [$net getName] $net
         }
     }
-    # the scan link that the new flops took over
-    set neighbour [$block findInst {registers.rx_running_held[0]$_DFFE_PP_}]
-    set net [[$neighbour findITerm SI] getNet]
-    dict set nets [$net getName] $net
     return [dict values $nets]
 }
 
@@ -127,7 +123,7 @@ set new_ends [get_pins {registers.errors_held$_DFFE_PP_/D registers.port_errors_
 proc size_late_cells {margin} {
     global new_ends start_cells
     set resized {}
-    for {set round 1} {$round <= 20} {incr round} {
+    for {set round 1} {$round <= 30} {incr round} {
         set ends [find_timing_paths -path_delay max -corner slow -group_path_count 40 -slack_max $margin -to $new_ends]
         if {[llength $ends] == 0} {
             break
@@ -180,15 +176,16 @@ proc legalize_new_cells {} {
     }
 }
 
-# Each round sizes on the routed parasitics with 15 ps in hand, for what
-# legalizing and routing the grown cells take back, and routes again.
+# Each round sizes on the routed parasitics with 30 ps in hand, for what
+# legalizing and routing the grown cells take back, and routes again, until
+# 10 ps are left after the route.
 set cells_before [llength [$block getInsts]]
-for {set round 2} {$round <= 4} {incr round} {
+for {set round 2} {$round <= 8} {incr round} {
     set worst [worst_slack -max -corner slow]
-    if {$worst >= 0 && [worst_slack -min -corner fast] >= 0 && [worst_slack -min -corner slow] >= 0} {
+    if {$worst >= 10 && [worst_slack -min -corner fast] >= 0 && [worst_slack -min -corner slow] >= 0} {
         break
     }
-    set resized [size_late_cells 15e-12]
+    set resized [size_late_cells 30]
 
     # hold on the new paths
     set_dont_touch [get_cells *]
