@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows DR-1 to DR-12 come from that review.
 Rows DR-13 to DR-16 come from a second review of the reset and enable rules
 that the first review's fixes introduced. Rows DR-17 and DR-18 are the RTL
-changes made after the RTL freeze. Every fix is in the specification
+changes made after the RTL freeze. Rows DR-19 to DR-27 come from a review of
+the error summary ECO of release 1.2 (interface chapter and ECO plan) by a
+reviewer who had no part in it. Every fix is in the specification
 or the interface chapter, and a serious row must have its test or run passing
 before sign-off.
 
@@ -185,3 +187,81 @@ before sign-off.
        limit.
      - every bench run, gate-level simulation, the four-state reset check,
        equivalence, the own clock and crossing reports on the routed layout
+   * - DR-19
+     - The ECO removes every filler to free sites for its cells and fills
+       again. If the frozen placement check counted fill, every filler that
+       moved would read as a start cell moved or removed, and new fill would
+       count against ``cells_added``.
+     - serious
+     - Sign-off's frozen check leaves fill and decap cells out of placement
+       and of the cell counts, so the ECO keeps its simple refill. The stage
+       itself stops if any start cell other than fill lost its master or
+       place.
+     - ``frozen`` in the ECO's sign-off and the landing check (placement 0
+       changes, ``cells_moved`` 0)
+   * - DR-20
+     - About 2,200 nets gain a pin and are routed again: the clk_line leaf
+       that takes the two new flops, the counters' outputs, the address,
+       state, write, mirror and quarter reset registers' outputs. Their
+       timing was signed off on the old wires, and a long stub to a far flop
+       would shift every sink of the leaf. New cells on former fill sites can
+       also sit under wires of untouched nets.
+     - moderate
+     - The new flops are placed beside the scan flop whose leaf they join.
+       Every start path is judged again on the ECO layout, in both modes at
+       both corners, and the clock report gives every sink's arrival.
+     - ``slack``, ``clocks`` and ``routing`` of the ECO's sign-off, the own
+       clock report against release 1.1's, router violations 0
+   * - DR-21
+     - If the new flops hung on a leaf behind a port's clock gate, stopping
+       that port would hold the summary: an error counted on another port
+       would not reach ``STATUS`` until the port restarts.
+     - serious
+     - The stage traces the chosen leaf to the clk_line root and refuses a
+       leaf that passes a clock gate. On the first trial the leaf with the
+       best arrival lay behind a port gate and was passed over.
+     - the stage's own trace (it stops on a gated leaf); gate-level
+       simulation of the bench with ports stopped
+   * - DR-22
+     - New crossing pairs (768 clk_half counter flops to the held flops, the
+       address flops to ``port_errors_held``, the held flops to the answer
+       register) are not covered by release 1.1's spread figures, and the
+       frozen tree cannot be mended by the ECO.
+     - moderate
+     - The own crossing report counts them in their domain pairs on the ECO
+       layout (clk_half to clk_line rises from 1,184 to 2,720 flop pairs).
+     - own crossing report on the ECO layout at SS and FF
+   * - DR-23
+     - Test mode bypasses the dividers, which moves the arrivals of the
+       divided trees, and the new shift links (two flops stitched into a
+       chain) are new paths. Hold repair for functional mode alone could
+       leave them short.
+     - moderate
+     - The ECO's timing is judged by sign-off in both modes at both corners;
+       the flow's session times scan paths with the scan enable free.
+     - ``slack`` (shift and func, SS and FF) of the ECO's sign-off, own scan
+       flush on the ECO netlist
+   * - DR-24
+     - One clk_line chain grows by two flops. A chain description or a check
+       that assumed release 1.1's lengths would shift the wrong number of
+       cycles, and a stitch at the head of a chain would move the scan input
+       port's load.
+     - minor
+     - The own scan flush and floorplan checks trace the chains from the
+       netlist. The stage only stitches ahead of a flop whose scan input is
+       driven by a cell, so never at the head of a chain.
+     - own scan flush and floorplan check on the ECO layout
+   * - DR-25
+     - The error summary was first written as a subsection inside the
+       register map, so the ``PORT_CTRL`` and schedule window rules after it
+       fell under its heading.
+     - minor
+     - The section follows the register map.
+     - none (document)
+   * - DR-26
+     - ``ID`` is unchanged, so software cannot tell release 1.2 from release
+       1.1, where both bits read 0 even with errors counted.
+     - minor
+     - None: ``ID`` is part of the frozen interface. The integration notes
+       say so.
+     - none

@@ -12,6 +12,23 @@ Figures below are marked with the run that measured them. Run release-1.1
 is the release run: the whole sign-off run of the released layout, with the
 views built and checked on it (``runs/release-1.1.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the error summary ECO (specification,
+section Error summary ECO): ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 now
+report non-zero error counters. For chip integration the block is unchanged
+at its edge. The ECO's frozen check holds the ports, pin shapes, pin order,
+outline, clock tree and the place of every cell of release 1.1, and the LEF
+of release 1.2 equals release 1.1's byte for byte. ``make eco-views`` writes
+the views of the ECO's final database into ``build/nebo_vwr_eco/views``, with
+the same files as below. In the harness the port timing of the two releases'
+views differs by at most 0.4 ps at any corner. The two new registers are
+clk_line sinks on an ungated leaf, which the clock figures below include.
+
+``ID`` reads the same in both releases, so software cannot tell them apart by
+register. In release 1.1 both ERRORS bits read 0 even when errors are counted.
+
 Views
 -----
 

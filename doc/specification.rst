@@ -567,3 +567,85 @@ The output frames of the workload and conflict cases do not depend on timing,
 provided that every receive link repeats the values of ``slot_values.hex``
 for each index and the transmitters start after every slot has been written
 once.
+
+Error summary ECO
+-----------------
+
+Release 1.2 adds the ERRORS bits of ``STATUS`` and ``PORT_STATUS`` to the
+signed-off release 1.1 as a functional ECO. The RTL, constraints and flow of
+release 1.1 stay as they are, so ``make`` rebuilds its routed database byte
+for byte. The RTL, model and testbench change is the patch
+``eco/errors_summary.patch``, which ``make eco-source`` applies to a copy in
+``build/nebo_vwr_eco/src``. That copy is synthesized only as the reference of
+sign-off and the equivalence check.
+
+Logic
+~~~~~
+
+Each counter unit ORs the non-zero flags of its three error counters of each
+port. Two new clk_line registers in the register block, ``errors_held`` and
+``port_errors_held``, take the OR over all ports and the bit of the port that
+the line group's address register selects. They load on every clk_line edge
+that ends quarter phase 2, like the held port status. The line group answers
+``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 from them.
+
+The ECO adds two registers and two clock sinks. A path from the counters
+straight into the answer register would be a clk_line or clk_half register
+sampled by a clk_quarter flop on an edge where it can change. That breaks the
+block's rule for zero-delay simulation (interface chapter, section
+Simulation): the simulation would count an event on the deciding edge, and the
+silicon would not. The held registers load one clk_line cycle before the
+deciding edge, where no divided clock rises, so simulation and silicon agree
+on the instant of the read.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The added logic is written as its own module (``eco/errors_logic.sv``). Its
+inputs are register outputs as the layout has them, by register name (every
+register of the layout holds its true value and offers only its complement,
+QN), and the old data inputs of ``response_data[2]`` and ``response_data[3]``.
+Its outputs are the next states of the two new registers and the new data
+inputs of the two answer bits, each the old data OR the new term. The old
+data bit is 0 whenever the new term is 1, since release 1.1 reads both bits as
+zero, so the OR is exact. The module is synthesized alone against a 300 ps
+budget (``eco/errors_logic.sdc``), and its netlist is what the ECO places.
+
+The ECO runs in ``build/nebo_vwr_eco`` from release 1.1's checkpoint
+``6_eco`` in three stages, each saved as a checkpoint:
+
+``eco_1_logic``
+  Fill is removed. The two new scan flops take the size of a scan flop on an
+  ungated clk_line leaf within 40 um of the held port status registers,
+  chosen so that its clock arrives at the slow corner nearest the mean of the
+  counters that feed the summary, but not after it. They join that flop's
+  leaf and scan enable and are stitched into its chain just ahead of it, so
+  that the chain grows by two and no start cell loses a load. The cells of
+  the added logic are instantiated and joined by net names. The cones up to
+  each port's line and half summary are placed at their counters, the rest at
+  the mean of the pins they join, and all are legalized with every start cell
+  locked. Repeaters go on new wires over 50 um, with start cells and nets
+  dont_touch.
+``eco_2_route``
+  The nets with a new or changed pin lose their wires and are routed again,
+  incrementally in global and detailed routing. The late new cells are then
+  sized up, first to the fastest threshold and then to the next drive, until
+  the new paths have 30 ps in hand on the extracted parasitics, and routed
+  again until 10 ps are left. Hold repair, with start cells dont_touch, runs
+  if an end misses 5 ps. Every start cell must keep its master and place, or
+  the stage stops. Fill goes back.
+final
+  Parasitics, the final netlist, DEF and the merged GDS, as in the flow's
+  final stage.
+
+Setup repair of the flow sets apart a few ends that lie far behind all
+others, and the new ends were exactly that, so the stage sizes the cells on
+their paths itself.
+
+Estimate and cost
+~~~~~~~~~~~~~~~~~
+
+The added logic synthesized alone, before the ECO script was written, gave
+475 cells mapped for area and 608 mapped for the 300 ps budget. With the two
+flops the estimate is 610 cells, and the ECO's own sign-off goal allows twice
+that.
