@@ -323,6 +323,20 @@ RC counters are read as one value taken at one instant in the line group.
 A write of any value clears the counter. When an event and a clearing write
 meet in one cycle, the counter reads zero afterwards.
 
+A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
+stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
+that gives a fill above DEPTH - 2, ends with ``pslverr`` and changes nothing.
+Enable bits alone can always be written. A side stays enabled when its enable
+bit is set both before and after the write, so one write may set the enable of
+a stopped side together with its new fill, and the side then starts with that
+fill.
+
+Schedule window, entry e (0 to 255) of port p at 0x4000 + 0x400 p + 4 e. An
+entry can be read or written only while the port's transmit enable is clear and
+its transmitter is stopped. Any other access ends with ``pslverr`` and changes
+nothing. The line group decides each access from its own state, so a write that
+follows an enable is refused even when the transmitter has not yet started.
+
 Error summary
 ~~~~~~~~~~~~~
 
@@ -337,7 +351,9 @@ The line group decides a read of ``STATUS`` or ``PORT_STATUS`` on a rising
 clk_quarter edge, the deciding edge. This is the fourth rising clk_quarter
 edge after the rising pclk edge on which the APB slave raises its request,
 which is the second rising pclk edge of the transfer when no earlier answer is
-still being withdrawn. The ERRORS bits are taken on the rising clk_line edge
+still being withdrawn. A request that rises close to a rising clk_quarter
+edge may be taken one edge later by its synchronizer, so in silicon the
+deciding edge can also be the fifth. The ERRORS bits are taken on the rising clk_line edge
 one clk_line cycle before the deciding edge, so they show every counter as it
 stood in the clk_line cycle before that edge. A counter change on the rising
 clk_line edge two cycles before the deciding edge is seen by the read. A
@@ -355,20 +371,6 @@ reads zero from the second rising clk_line edge after that edge (line
 counters) or from the next rising clk_quarter edge (half counters). Both bits
 read 0 in the first access after a line reset, since the reset clears the
 counters.
-
-A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
-stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
-that gives a fill above DEPTH - 2, ends with ``pslverr`` and changes nothing.
-Enable bits alone can always be written. A side stays enabled when its enable
-bit is set both before and after the write, so one write may set the enable of
-a stopped side together with its new fill, and the side then starts with that
-fill.
-
-Schedule window, entry e (0 to 255) of port p at 0x4000 + 0x400 p + 4 e. An
-entry can be read or written only while the port's transmit enable is clear and
-its transmitter is stopped. Any other access ends with ``pslverr`` and changes
-nothing. The line group decides each access from its own state, so a write that
-follows an enable is refused even when the transmitter has not yet started.
 
 Resets
 ------
