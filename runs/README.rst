@@ -13,7 +13,16 @@ signoff-4       whole sign-off   +35.0      0       +1.6         none      644 (
 release-1.0     whole sign-off   +36.8      0       +9.5         none      0           116,666
 trial-bf67a89   whole sign-off   not kept   -       -15.7        none      0           not recorded
 release-1.1     whole sign-off   +45.6      0       +8.6         none      0           115,879
+eco-so1         ECO, timing      +20.7      0       +8.6         none      not run     116,542
+eco-so2         ECO, whole       +45.5      0       +8.6         none      0           116,542
 =============== ================ ========== ======= ============ ========= =========== ========================
+
+eco-so1 and eco-so2 are runs of the ECO's own configuration on trial layouts
+of the error summary ECO on release 1.1's database (``eco-1.2.rst``):
+eco-so1 the timing, logic and layout checks of trial 4, eco-so2 the whole run
+of trial 5, whose only failure was the record check (no row for the ECO in
+``signoff.csv`` yet). Their WNS and hold are the worst over all paths, which
+are start paths.
 
 release-1.1, recorded in ``release-1.1.rst``, is the release run: SIGNOFF
 PASS; its figures are in ``signoff.csv``, ``layout.png`` is its routed layout
@@ -108,7 +117,12 @@ equivalence check and the early run at ``-j 1``, then the own reports). A
 dry run of the same kind from a clean clone of commit bd5ccc5, the flow of
 release 1.1, passed in 40 min 33 s (function half 10 min 44 s, layout half
 40 min 33 s; every check in both halves passed, and the lock check was not
-applicable in the clone, which stands outside the workspace). With
+applicable in the clone, which stands outside the workspace). A dry run of the same kind from a clean clone of commit 65b6954, which adds
+the ECO to both halves (its bench in the function half; its place and route,
+frozen check and equivalence in the layout half), passed in 39 min 20 s
+(function half 12 min 2 s, layout half 39 min 20 s). Its ECO layout was the
+same DEF, byte for byte, as the working tree's, and its base ``6_eco.def``
+had release 1.1's checksum. With
 ``LAYOUT_CHECKS=routing,slack,parasitics`` the routed run would leave sdc,
 constrained and exceptions to the early run and the landing check would take
 about 21 min; only the routed run judges the port budgets against the mean
