@@ -365,7 +365,17 @@ seen, and a change on the deciding edge is not.
 
 ``HEADER_ERRORS``, ``CRC_ERRORS`` and ``FRAME_ERRORS`` are line counters,
 which change on rising clk_line edges. ``PARITY_ERRORS``, ``CONFLICTS`` and
-``SCHEDULE_ERRORS`` are half counters. A saturated counter stays non-zero. A
+``SCHEDULE_ERRORS`` are half counters. A saturated counter stays non-zero.
+
+In the cycle numbering of the section Timing of the slot path, a link error
+whose word (bad header, CRC word or early mark) is at the receive pins in cycle
+t changes its counter on the edge that starts cycle t + 3. A parity or schedule
+error of an entry whose first word is at the transmit pins in cycle t, at
+``TX_FILL`` 0, changes its counter on the edge that starts cycle t - 8, and a
+conflict on the edge that starts cycle t - 6. This holds for entries that send
+nothing as well, at the cycle where their first word would be. At the nominal
+clock periods an answer is always withdrawn before the next transfer raises its
+request, so only an access in flight at presetn can delay a request. A
 clearing write is decided on a clk_quarter edge like a read, and the counter
 reads zero from the second rising clk_line edge after that edge (line
 counters) or from the next rising clk_quarter edge (half counters). Both bits
