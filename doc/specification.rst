@@ -646,6 +646,12 @@ Estimate and cost
 ~~~~~~~~~~~~~~~~~
 
 The added logic synthesized alone, before the ECO script was written, gave
-475 cells mapped for area and 608 mapped for the 300 ps budget. With the two
-flops the estimate is 610 cells, and the ECO's own sign-off goal allows twice
-that.
+475 cells mapped for area. The ECO places the mapping for the 300 ps budget,
+608 cells, so with the two flops the estimate is 610 cells, and the ECO's own
+sign-off goal allows twice that. The release run measured 663 cells added
+(the 608, the two flops and 53 repeaters on new wires over 50 um), none
+removed, resized or moved, and 2,374 nets routed again; 199 of the new cells
+were sized up on late paths. The ECO costs 66 um2 of cell area (16,661
+against 16,595 um2), 0.04 mW at TT on the workload, and 0.12 points of SLVT
+share (11.55%). Setup and hold slack stay those of release 1.1's worst paths
+(+45.5 and +8.6 ps).

@@ -15,7 +15,16 @@ trial-bf67a89   whole sign-off   not kept   -       -15.7        none      0    
 release-1.1     whole sign-off   +45.6      0       +8.6         none      0           115,879
 eco-so1         ECO, timing      +20.7      0       +8.6         none      not run     116,542
 eco-so2         ECO, whole       +45.5      0       +8.6         none      0           116,542
+release-1.2     whole, both      +45.5      0       +8.6         none      0           116,542
 =============== ================ ========== ======= ============ ========= =========== ========================
+
+release-1.2, recorded in ``release-1.2.rst``, is the release run of commit
+6cf2a72: SIGNOFF PASS for release 1.1's rebuilt database and for the error
+summary ECO on it (whose figures are in the table); ``layout.png`` is the
+ECO's layout and ``crossings-1.2.rst`` its crossing report. It took 97 min 1 s
+from a clean clone: release 1.1's flow, views and sign-off as in release-1.1,
+then the ECO's synthesis and stages (about 5 min), its sign-off at ``-j 8``
+(43 min 30 s) and its own checks, views check and equivalence check.
 
 eco-so1 and eco-so2 are runs of the ECO's own configuration on trial layouts
 of the error summary ECO on release 1.1's database (``eco-1.2.rst``):

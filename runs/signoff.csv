@@ -17,3 +17,21 @@ nebo_vwr,setup_slack_ns,0.045576
 nebo_vwr,synth_cells,94610
 nebo_vwr,timed_endpoints,85840
 nebo_vwr,wire_length_um,1.31372e+06
+nebo_vwr-eco,bench_relay_latency_cycles,16
+nebo_vwr-eco,bench_slots_per_cycle,0.9961
+nebo_vwr-eco,bench_throughput_gbps,768
+nebo_vwr-eco,bench_window_end_ns,329315
+nebo_vwr-eco,bench_window_start_ns,328632
+nebo_vwr-eco,cell_area_um2,16661.2
+nebo_vwr-eco,core_area_um2,50726.4
+nebo_vwr-eco,die_area_um2,52718.6
+nebo_vwr-eco,excepted_endpoints,368
+nebo_vwr-eco,exceptions,11
+nebo_vwr-eco,hold_slack_ns,0.008577
+nebo_vwr-eco,max_delays_ns,15.6667
+nebo_vwr-eco,period_ns,0.666667
+nebo_vwr-eco,power_mw,288.187
+nebo_vwr-eco,setup_slack_ns,0.045511
+nebo_vwr-eco,synth_cells,95024
+nebo_vwr-eco,timed_endpoints,85848
+nebo_vwr-eco,wire_length_um,1.32371e+06

@@ -9,48 +9,60 @@ links with different multiplexing ratios and frame phases. The block also
 carries the trace engine's 384-bit bus through two clk_trc stages. It is one
 flat level, `nebo_vwr`, with 48 SRAM macros.
 
-![Routed layout of release 1.1, signal layers M1 to M7](runs/layout.png)
+![Routed layout of release 1.2, signal layers M1 to M7](runs/layout.png)
 
-**Release 1.1, commit bd5ccc5: signed off.** The release run
-(`runs/release-1.1.rst`) is `make signoff` from a clean checkout of that
-commit: the flow to GDS, the views, the whole sign-off run in both modes at
-the slow, typical and fast corners, the own checks and the equivalence check,
-all on the same layout. Sign-off printed **SIGNOFF PASS** (27 checks passed;
-lock, frozen, antenna, rebuilt, levels, faults and record not applicable),
-and every own check, the views check and the equivalence check passed. Later
-commits touch documents and run records only. Release 1.0 (commit 8cde298,
-`runs/release-1.0.rst`) was signed off too, with the clk_line insertion
-limit met by 0.9 ps; release 1.1 changes the clock generator (review row
-DR-18) and the clock-tree step, which the closure record
-(`runs/closure.rst`) describes.
+**Release 1.2, commit 6cf2a72: signed off.** Release 1.2 is release 1.1 with
+one functional ECO: ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 report
+non-zero error counters (interface chapter, section Error summary). The ECO
+is a script on release 1.1's routed database (`eco/`, specification section
+Error summary ECO); the RTL, constraints and flow of release 1.1 are
+unchanged, and `make` rebuilds release 1.1's routed and final DEFs byte for
+byte. The release run (`runs/release-1.2.rst`) is `make signoff` from a
+clean checkout of that commit: release 1.1's database to GDS with its views,
+whole sign-off run, own checks and equivalence check, then the ECO on that
+database with the same for its layout. Sign-off printed **SIGNOFF PASS** for both:
+release 1.1's database (27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable) and the ECO's layout (28 checks
+passed, the frozen check among them; lock, antenna, rebuilt, levels, faults
+and record not applicable). Every own check, the views check and the
+equivalence check passed on both layouts, and make ended with status 0 after
+97 min. Later commits touch documents and run records only.
+
+Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
+(commit 8cde298, `runs/release-1.0.rst`) were signed off before it.
 
 ## Targets and results
 
-Figures from the release run of commit bd5ccc5. The block is one level, so
-these flat timing figures are the sign-off timing itself.
+Figures from the release run of commit 6cf2a72, on the ECO's layout unless
+marked. The block is one level, so these flat timing figures are the
+sign-off timing itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | sign-off bench, `+test=workload` |
 | Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency` |
-| Setup at SS, both modes, 5% OCV | no negative slack | +45.6 ps (42 of 42 slack items) | release-1.1 |
-| Hold at every corner | no negative slack | +8.6 ps | release-1.1 |
-| Router violations, opens, shorts | none | 0 | release-1.1, routing |
-| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.1 |
-| DRC | no rule that stock blocks keep | none (112 of 560 windows; seeds 2 to 5 also none) | release-1.1 |
-| Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | release-1.1 |
-| Power | none set | 288.2 mW at TT on the workload | release-1.1 |
-| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.1 |
-| Equivalence, netlist and RTL | equal | equal (sign-off's equiv, and the equivalence check) | release-1.1 |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 control (85%) | release-1.1 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | release-1.1 |
-| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.1 |
-| Skew per domain, SS and FF | 60 ps | at most 36.4 ps | own clock report, release-1.1 |
-| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 39.4 ps (`runs/crossings-1.1.rst`) | own crossing report, release-1.1 |
-| SLVT share | at most 28% | 11.43% of standard cells | own check, release-1.1 |
-| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.1 |
-| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.1 |
-| Hold buffers | counted by class | 8,293 of 115,879 placed cells (10,249 in signoff-3, 8,963 in release-1.0) | own hold count, release-1.1 |
+| ERRORS bits | as the interface chapter gives them | 2,722 reads judged exactly against the counters, 4 left open after an unknown reset phase | ECO bench, every run |
+| Setup at SS, both modes, 5% OCV | no negative slack | +45.5 ps (42 of 42 slack items) | release-1.2 |
+| Hold at every corner | no negative slack | +8.6 ps | release-1.2 |
+| Router violations, opens, shorts | none | 0 | release-1.2, routing |
+| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.2 |
+| DRC | no rule that stock blocks keep | none (112 of 560 windows; seeds 2 to 5 also none, 305 windows in all) | release-1.2 |
+| Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | release-1.2 |
+| Power | none set | 288.2 mW at TT on the workload | release-1.2 |
+| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.2 |
+| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | all kept; two clock sinks added, listed | release-1.2, frozen |
+| ECO cells added | at most 1,220 (twice the estimate of 610) | 663 | release-1.2, goals |
+| ECO cells moved | 0 | 0 (none removed or resized; 2,374 nets rerouted) | release-1.2, goals |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv and rtl, and the equivalence check) | release-1.2 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%) | release-1.2 |
+| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches | release-1.2 |
+| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.2 |
+| Skew per domain, SS and FF | 60 ps | at most 36.0 ps | own clock report, release-1.2 |
+| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 39.5 ps (`runs/crossings-1.2.rst`) | own crossing report, release-1.2 |
+| SLVT share | at most 28% | 11.55% of standard cells | own check, release-1.2 |
+| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.2 |
+| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.2 |
+| Hold buffers | counted by class | 8,293 of 116,542 placed cells | own hold count, release-1.2 |
 
 ## Closed and open
 
@@ -63,22 +75,30 @@ macros' cells stay empty as black boxes, which removed the M4.S.2 markers),
 LVS, timing, the clock targets (clk_line insertion 27.9 ps under its limit),
 the crossing report, the hand-off views and their check in a top-level
 harness, the integration notes, and every own check with its self-test.
-`signoff/pending` is empty.
+The error summary ECO of release 1.2: its review (rows DR-19 to DR-26), the
+patched RTL, model and testbench, the ECO stages on release 1.1's routed
+database, its own sign-off configuration with the frozen table and goals,
+its views, and its landing checks. `signoff/pending` is empty.
 
-Open, with their figures from release-1.1 (none is a sign-off item):
+Open, with their figures from release-1.2 (none is a sign-off item):
 
-- The macros lead their clock's registers by -9.3 to 26.0 ps (clk_half) and
+- The macros lead their clock's registers by -9.1 to 26.1 ps (clk_half) and
   9.3 to 32.3 ps (clk_quarter) at SS rather than about 30 ps each; 1,878 hold
   buffers serve macro inputs, and 3,525 serve ratio crossings, which pay the
   5% derate on trees that part at the clock generator.
-- The DRC deck checks a fifth of the windows in each draw. Release 1.1's
-  layout passed five draws (the release's and seeds 2 to 5), which cover
-  about half of the 560 windows, so the die is not covered whole.
-- Three of thirty mutants and three of twenty control mutants survive;
-  `tb/README.rst` gives each its reason (equivalent, or a listed miss).
+- The DRC deck checks a fifth of the windows in each draw. The ECO's layout
+  passed five draws (the release's and seeds 2 to 5), which cover 305 of the
+  560 windows and 591 of the 663 new cells, so the die is not covered whole.
+- Two of thirty mutants and three of twenty control mutants survive, all
+  in logic of release 1.1; `tb/README.rst` gives the reasons of release
+  1.1's survivors.
+- A further extension of the ECO's testbench passed the bench check after
+  the release run but was not landed (`runs/release-1.2.rst`).
+- The ECO adds two clk_line registers and two clock sinks (the specification
+  says why), so its frozen table lists them under `except`.
 - The clean checkout of the release run stood outside the workspace, so
   sign-off's lock check was not applicable there; it passed in the project's
-  own checkout.
+  own checkout (eco-so2).
 
 ## RTL freeze
 
@@ -107,6 +127,7 @@ netlist has 94,610 cells by sign-off's count.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the specification, the interface chapter, integration notes and the design review |
 | `harness/` | the top-level harness that times the block from its views |
+| `eco/` | the error summary ECO of release 1.2: the RTL, model and testbench patch, the added logic and its budget, and the ECO's layout stages and make include |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building
@@ -118,10 +139,12 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off and the own checks' self-tests. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and last the own clock and crossing reports on those parasitics |
+| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off, the own checks' self-tests and the ECO's testbench on the patched RTL. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and the error summary ECO through its routed database with its frozen check and equivalence check, and last the own clock and crossing reports on those parasitics |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/`; the ECO stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
 | `make views` | the hand-off views of the final database in `build/nebo_vwr/views/` (see `doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist; then the same for the error summary ECO on that database (`make eco-signoff`) |
+| `make eco-final` | the error summary ECO in `build/nebo_vwr_eco/`: the patched copy of the sources (`eco-source`), its synthesis as sign-off's reference (`eco-synth`), the added logic alone (`eco-logic`), and the stages `eco_1_logic`, `eco_2_route` and the final GDS on release 1.1's `6_eco` database |
+| `make eco-signoff` | the ECO's whole sign-off run (`signoff/nebo_vwr_eco.toml`) with `--record`, its own checks, views check and equivalence check |
 | `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush, the reset check, the floorplan check and the hold buffer count on the routed design |
 | `make equivalence` | the routed netlist proved equal to the RTL (`EQUIVALENCE_DEF` names another DEF) |
 | `make self-tests` | each own check and the equivalence check run on a bad input of their own, which they must fail |
