@@ -265,3 +265,19 @@ before sign-off.
      - None: ``ID`` is part of the frozen interface. The integration notes
        say so.
      - none
+   * - DR-27
+     - From the interface chapter alone a testbench could not tell whether a
+       read sees an error: the chapter timed the bits against counter
+       changes but not the counter changes against the pins, and it counted
+       the deciding edge from a pclk edge, which in silicon can be one
+       clk_quarter edge later when the request meets an edge.
+     - moderate
+     - The chapter gives the edge on which a link error, a parity or
+       schedule error and a conflict change their counters, and says that
+       the deciding edge can be the fifth in silicon. The testbench judges
+       every read of ``STATUS`` and ``PORT_STATUS`` against the counter
+       changes it placed, and accepts either value only where the deciding
+       edge is not known (after ``presetn``, or after a line reset released
+       at an unknown clk_quarter phase).
+     - every bench run of the ECO (2,722 reads judged exactly in the release
+       run, 4 left open), ``+test=errors,error_bits,clear_race,saturation``

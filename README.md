@@ -75,7 +75,7 @@ macros' cells stay empty as black boxes, which removed the M4.S.2 markers),
 LVS, timing, the clock targets (clk_line insertion 27.9 ps under its limit),
 the crossing report, the hand-off views and their check in a top-level
 harness, the integration notes, and every own check with its self-test.
-The error summary ECO of release 1.2: its review (rows DR-19 to DR-26), the
+The error summary ECO of release 1.2: its review (rows DR-19 to DR-27), the
 patched RTL, model and testbench, the ECO stages on release 1.1's routed
 database, its own sign-off configuration with the frozen table and goals,
 its views, and its landing checks. `signoff/pending` is empty.
