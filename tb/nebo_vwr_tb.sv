@@ -24,6 +24,7 @@ module nebo_vwr_tb;
   int line_high_ps = 333;
   int line_low_ps = 334;
   bit clocks_ready = 1'b0;
+  bit apb_waits_bounded = 1'b0;
 
   // pins
   logic [PORTS*WORD_BITS-1:0] rx_data = '0;
@@ -85,7 +86,9 @@ module nebo_vwr_tb;
     end
     void'($value$plusargs("pclk_ns=%f", pclk_ns));
     period_ps = $rtoi(line_ns * 1000.0 + 0.5);
-    nominal_clocks = pclk_ns > 9.9 && pclk_ns < 10.1 && line_ns > 0.66 && line_ns < 0.673;
+    // The wait-state bounds hold for pclk at 100 MHz with clk_line at 1.5 GHz. The line group's part
+    // of an access is a fixed number of its own cycles, so they are checked at any faster clk_line too.
+    apb_waits_bounded = pclk_ns > 9.9 && pclk_ns < 10.1 && line_ns < 0.673;
     line_high_ps = period_ps / 2;
     line_low_ps = period_ps - line_high_ps;
     clocks_ready = 1'b1;
@@ -275,7 +278,6 @@ module nebo_vwr_tb;
 
   realtime apb_free_at = -1.0;
   int apb_wait_allowed = 9;
-  bit nominal_clocks = 1'b0;
   longint apb_accesses = 0;
   int apb_longest = 0;
 
@@ -345,7 +347,7 @@ module nebo_vwr_tb;
       if (waited > apb_longest) begin
         apb_longest = waited;
       end
-      if (nominal_clocks && waited > apb_wait_allowed) begin
+      if (apb_waits_bounded && waited > apb_wait_allowed) begin
         fail($sformatf("APB access to %h takes %0d wait states, above %0d", apb_request_address, waited, apb_wait_allowed));
       end
       if (apb_request_address[15:2] == ADDR_ID[15:2] && waited != 0) begin
@@ -796,7 +798,7 @@ module nebo_vwr_tb;
       check_counters(p);
     end
 
-    gbps = real'(sb.window_words) * LINE_GBPS / real'(window);
+    gbps = real'(sb.window_words) * WORD_BITS / (real'(window) * line_ns);
     slots = real'(sb.window_slots) / (real'(PORTS) * real'(window) / 2.0);
     $display("FIGURE throughput_gbps %0.3f", gbps);
     $display("FIGURE slots_per_cycle %0.4f", slots);
@@ -820,7 +822,9 @@ module nebo_vwr_tb;
     for (int i = 0; i < 2; i++) begin
       latency_low[fills][i] = 1000;
     end
-    for (int trial = 0; trial < 16; trial++) begin
+    // A trial takes 95 line cycles, one less than two design cycles at L = 24, so 2L trials put the
+    // last word at every position of the design cycle whatever the clock periods.
+    for (int trial = 0; trial < 2 * sb.cycle_len; trial++) begin
       line_cycles(trial == 0 ? 64 : 49);
       probe_value = src.random_slot();
       probe_port = o;
@@ -1203,9 +1207,9 @@ module nebo_vwr_tb;
   // clk_quarter edges, so runs start on entries of one parity, and the bad entries take the
   // odd positions for two runs and the even ones for two more.
   //
-  // The runs start at the same phase of every clock against the design cycle, because the line
-  // and pclk periods repeat their phases after a whole number of design cycles. A restart after a
-  // stop must then send its first header as many cycles after its enable as the first start did.
+  // The runs start a whole number of design cycles and of pclk periods apart, so at the same phase
+  // of every clock against the design cycle. A restart after a stop must then send its first header
+  // as many cycles after its enable as the first start did.
   task automatic test_first_entry();
     int o;
     bit bad;
@@ -1216,13 +1220,17 @@ module nebo_vwr_tb;
     longint started;
     int waited;
     int delay[4];
+    longint design_cycle;
     o = 10;
+    design_cycle = 2 * 250;
 
     line_ps = line_high_ps + line_low_ps;
     pclk_ps = longint'($rtoi(pclk_ns * 1000.0 + 0.5));
     repeat_cycles = pclk_ps / common_divisor(line_ps, pclk_ps);
-    if (repeat_cycles % 500 != 0 || repeat_cycles > 20000) begin
-      fail($sformatf("bench: clk_line and pclk repeat their phases only after %0d line cycles", repeat_cycles));
+    repeat_cycles = repeat_cycles * design_cycle / common_divisor(repeat_cycles, design_cycle);
+    if (repeat_cycles > 20000) begin
+      fail($sformatf("bench: the design cycle, clk_line and pclk repeat their phases only after %0d line cycles",
+                     repeat_cycles));
       return;
     end
 

@@ -13,7 +13,6 @@ package vwr_tb_pkg;
   // from an unknown state the reset sequence can spend eight edges in its hold before it clears
   // release_line, and a closed port gate opens one edge after line_rst
   localparam int TX_IDLE_AFTER_POWER_UP = 13;
-  localparam int LINE_GBPS = 48;
   localparam int HISTORY_KEEP = 32;
   localparam int MESSAGE_LIMIT = 40;
 
@@ -293,6 +292,7 @@ package vwr_tb_pkg;
     logic [15:0] rx_crc[PORTS];
     bit rx_maybe[PORTS];
     slot_write_t history[PORTS][256][$];
+    longint history_writes[PORTS][256];
 
     // counter expectations since the last clear
     longint count_min[PORTS][COUNTERS];
@@ -358,6 +358,7 @@ package vwr_tb_pkg;
           schedule_known[p][e] = 0;
           role[p][e] = ROLE_FREE;
           frame_count[p][e] = 0;
+          history_writes[p][e] = 0;
           next_start[p][e] = -1;
         end
         outside_parity[p] = 0;
@@ -667,6 +668,7 @@ package vwr_tb_pkg;
 
     function void record_write(input int p, input int index, input logic [63:0] value, input bit certain);
       slot_write_t w;
+      longint kept;
       w.t = now;
       w.value = value;
       w.certain = certain;
@@ -674,6 +676,16 @@ package vwr_tb_pkg;
       if (history[p][index].size() > HISTORY_KEEP) begin
         void'(history[p][index].pop_front());
       end
+
+      // The queue length is held to a plain count of the writes, because Verilator 5.046 keeps only the
+      // last entry of a queue in an array with a dimension that is not a power of two.
+      history_writes[p][index]++;
+      kept = history_writes[p][index] < HISTORY_KEEP ? history_writes[p][index] : HISTORY_KEEP;
+      if (history[p][index].size() != kept) begin
+        fail($sformatf("bench: slot history of port %0d index %0d holds %0d entries after %0d writes", p, index,
+                       history[p][index].size(), history_writes[p][index]));
+      end
+
       count_add(p, CNT_RX_SLOTS, certain ? 1 : 0, certain ? 0 : 1);
     endfunction
 
