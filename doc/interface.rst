@@ -269,8 +269,8 @@ The APB slave follows APB3 with 32-bit data. ``paddr[1:0]`` is ignored.
 The slave answers an access to ``ID`` itself, with no wait states. Every other
 access goes to the line group through a handshake, with ``pready`` low until
 the line group has answered, and takes at most 9 wait states with pclk at
-100 MHz and clk_line at 1.5 GHz. An access to an address that is not listed
-ends with ``pslverr`` and reads zero. A write to a read-only register (``ID``,
+100 MHz and clk_line at 1.5 GHz or faster. An access to an address that is
+not listed ends with ``pslverr`` and reads zero. A write to a read-only register (``ID``,
 ``STATUS``, ``PORT_STATUS``) ends with ``pslverr`` and changes nothing. Bits
 that a register does not list are ignored on writes and read as zero.
 
@@ -373,10 +373,18 @@ t changes its counter on the edge that starts cycle t + 3. A parity or schedule
 error of an entry whose first word is at the transmit pins in cycle t, at
 ``TX_FILL`` 0, changes its counter on the edge that starts cycle t - 8, and a
 conflict on the edge that starts cycle t - 6. This holds for entries that send
-nothing as well, at the cycle where their first word would be. At the nominal
-clock periods an answer is always withdrawn before the next transfer raises its
-request, so only an access in flight at presetn can delay a request. A
-clearing write is decided on a clk_quarter edge like a read, and the counter
+nothing as well, at the cycle where their first word would be. With pclk at
+100 MHz and clk_line at 1.5 GHz or faster, an answer is always withdrawn
+before the next transfer raises its request. Only the first access to the line
+group after ``presetn`` rises can have its request delayed. That request can
+rise on the second rising pclk edge of the transfer or on any of the next
+four, because the APB slave leaves reset through its synchronizer and an access
+in flight at ``presetn`` may still be withdrawing its answer. The read is then
+decided on the fourth rising clk_quarter edge after one of these five pclk
+edges, and it may or may not see a counter change that some of those deciding
+edges see and others do not.
+
+A clearing write is decided on a clk_quarter edge like a read, and the counter
 reads zero from the second rising clk_line edge after that edge (line
 counters) or from the next rising clk_quarter edge (half counters). Both bits
 read 0 in the first access after a line reset, since the reset clears the
