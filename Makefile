@@ -32,7 +32,7 @@ early: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/7_final.png
 
 self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test hold-buffers-self-test \
-    equivalence-self-test
+    equivalence-self-test slot-history-case-self-test
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
@@ -58,6 +58,8 @@ ci:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j 4
 	$(MAKE) self-tests
+	$(MAKE) slot-history-case
+	$(MAKE) bench-periods BENCH_DIR=$(CI_DIR)/bench_periods
 	$(MAKE) ci-eco-function
 
 ci-layout: ci-layout-checks ci-layout-timing ci-eco-layout

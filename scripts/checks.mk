@@ -97,3 +97,59 @@ hold-buffers-self-test:
 	TIMING_DEF=tests/cases/hold_bad/design.def TIMING_REPORT=$(CHECKS_DIR)/hold_case.rst \
 	    $(timing_run) scripts/hold_buffers.tcl; \
 	    test $$? -eq 1 && echo "self-test passed: a layout whose only delay cell is a setup repair's fails the count"
+
+# every bench run of BENCH_DESIGN at one clk_line period, with +period_ns last as in sign-off;
+# its paths start from the project root, where the runs start too
+BENCH_DESIGN ?= design.json
+BENCH_PERIOD ?= 0.625
+BENCH_DIR ?= $(CHECKS_DIR)/bench_periods
+
+.PHONY: bench-periods
+
+bench-periods:
+	mkdir -p $(BENCH_DIR)
+	rm -f $(BENCH_DIR)/obj/bench
+	$(PYTHON_EXE) scripts/bench_periods.py --design $(BENCH_DESIGN) --sources $(BENCH_DIR)/sources.f
+	$(call bench_build,$(BENCH_DIR)/sources.f,$$($(PYTHON_EXE) scripts/bench_periods.py --design $(BENCH_DESIGN) --top),$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log) \
+	    || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+	$(PYTHON_EXE) scripts/bench_periods.py --design $(BENCH_DESIGN) --period $(BENCH_PERIOD) \
+	    --binary $(BENCH_DIR)/obj/bench --logs $(BENCH_DIR)/runs_$(BENCH_PERIOD)
+
+# the scoreboard's slot history as a small case, built as sign-off builds the bench and run in the
+# simulator of the own checks; a case passes with exit status 0 and CASE PASS as its last line
+SLOT_CASE_DIR := $(CHECKS_DIR)/slot_history
+SLOT_CASE := $(abspath tests/cases/slot_history.sv)
+
+.PHONY: slot-history-case slot-history-case-self-test
+
+# arguments: name, defines
+define slot_case_build
+	mkdir -p $(SLOT_CASE_DIR)
+	printf '%s\n' $(2) $(SLOT_CASE) > $(SLOT_CASE_DIR)/$(1).f
+	rm -f $(SLOT_CASE_DIR)/$(1)_obj/bench
+	$(call bench_build,$(SLOT_CASE_DIR)/$(1).f,slot_history_case,$(SLOT_CASE_DIR)/$(1)_obj,$(SLOT_CASE_DIR)/$(1)_build.log) \
+	    || { tail -n 20 $(SLOT_CASE_DIR)/$(1)_build.log; exit 1; }
+	$(SLOT_CASE_DIR)/$(1)_obj/bench > $(SLOT_CASE_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(SLOT_CASE_DIR)/$(1).log
+	$(call own_simulation,$(SLOT_CASE_DIR)/$(1).f,slot_history_case,1,$(SLOT_CASE_DIR)/$(1)_own.log); \
+	    echo "exit $$?" >> $(SLOT_CASE_DIR)/$(1)_own.log
+	grep -h -E "^slot history|^exit" $(SLOT_CASE_DIR)/$(1).log $(SLOT_CASE_DIR)/$(1)_own.log
+endef
+
+case_passed = grep -qx "CASE PASS" $(1) && tail -n 1 $(1) | grep -qx "exit 0"
+case_failed = grep -q "CASE FAIL" $(1) && ! tail -n 1 $(1) | grep -qx "exit 0"
+
+slot-history-case:
+	$(call slot_case_build,scoreboard,)
+	$(call case_passed,$(SLOT_CASE_DIR)/scoreboard.log)
+	$(call case_passed,$(SLOT_CASE_DIR)/scoreboard_own.log)
+	@echo "slot history case passed in both builds"
+
+# 255 indexes fail in the bench's build alone, a trim one write early in both
+slot-history-case-self-test:
+	$(call slot_case_build,odd_dimension,+define+SLOT_INDEXES=255)
+	$(call case_failed,$(SLOT_CASE_DIR)/odd_dimension.log)
+	$(call case_passed,$(SLOT_CASE_DIR)/odd_dimension_own.log)
+	$(call slot_case_build,early_trim,+define+SLOT_TRIM_EARLY)
+	$(call case_failed,$(SLOT_CASE_DIR)/early_trim.log)
+	$(call case_failed,$(SLOT_CASE_DIR)/early_trim_own.log)
+	@echo "self-test passed: both builds fail the early trim, and the bench's build fails 255 indexes"
