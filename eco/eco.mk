@@ -94,6 +94,7 @@ eco-equivalence:
 # layout, frozen check and equivalence with the layout half
 ci-eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only design,bench --out $(CI_DIR)/eco_function -j 2
+	$(MAKE) bench-periods BENCH_DESIGN=$(ECO_SOURCE)/design.json BENCH_DIR=$(CI_DIR)/eco_bench_periods
 
 ci-eco-layout: eco-route eco-synth
 	signoff run $(ECO_CONFIG) --only frozen --out $(CI_DIR)/eco_frozen -j 1 \

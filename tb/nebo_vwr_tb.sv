@@ -1659,6 +1659,12 @@ module nebo_vwr_tb;
     port_ctrl(1, 1'b1, 1'b0, 0, 0);
     port_ctrl(3, 1'b1, 1'b0, 0, 0);
     line_cycles(SETTLE_CYCLES + 4);
+
+    // running bits of every port, receivers 1 to 3 alone enabled
+    for (int p = 0; p < PORTS; p++) begin
+      apb_expect(port_address(p, PORT_STATUS), (p >= 1 && p <= 3) ? 32'h1 : 32'h0, 32'h3);
+    end
+
     src.preload(2, 0, 32, 32);
     src.preload(1, 0, 32, 32);
     src.preload(1, 8'h40, 16, 16);
