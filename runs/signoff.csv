@@ -20,8 +20,8 @@ nebo_vwr,wire_length_um,1.31372e+06
 nebo_vwr-eco,bench_relay_latency_cycles,16
 nebo_vwr-eco,bench_slots_per_cycle,0.9961
 nebo_vwr-eco,bench_throughput_gbps,768
-nebo_vwr-eco,bench_window_end_ns,329315
-nebo_vwr-eco,bench_window_start_ns,328632
+nebo_vwr-eco,bench_window_end_ns,329511
+nebo_vwr-eco,bench_window_start_ns,328828
 nebo_vwr-eco,cell_area_um2,16661.2
 nebo_vwr-eco,core_area_um2,50726.4
 nebo_vwr-eco,die_area_um2,52718.6

@@ -26,7 +26,19 @@ levels, faults and record not applicable) and the ECO's layout (28 checks
 passed, the frozen check among them; lock, antenna, rebuilt, levels, faults
 and record not applicable). Every own check, the views check and the
 equivalence check passed on both layouts, and make ended with status 0 after
-97 min. Later commits touch documents and run records only.
+97 min.
+
+The testbench of release 1.2 is that of commit d9d5b2c
+(`runs/bench-1.2.rst`). It holds at any clk_line period: the throughput
+figure is derived from the period given to the run, and both benches pass
+every run at 0.625 ns (819.2 Gb/s) and at the default period (768 Gb/s)
+with `make bench-periods`. The slot history of the scoreboard was checked
+against the simulator's queue fault by a case of its own, and the error
+summary bench has its boundary, reset and `presetn` tests. The RTL,
+constraints, flow and ECO scripts are those of 6cf2a72, and `make` rebuilds
+every DEF of release 1.2 byte for byte. Sign-off's function checks (bench,
+coverage, mutants, gatesim, rtl) passed on d9d5b2c for both configurations.
+Later commits touch documents and run records only.
 
 Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
 (commit 8cde298, `runs/release-1.0.rst`) were signed off before it.
@@ -34,14 +46,15 @@ Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
 ## Targets and results
 
 Figures from the release run of commit 6cf2a72, on the ECO's layout unless
-marked. The block is one level, so these flat timing figures are the
+marked; the function rows come from the runs of the testbench of commit
+d9d5b2c (fn-base and fn-eco in `runs/bench-1.2.rst`). The block is one level, so these flat timing figures are the
 sign-off timing itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | sign-off bench, `+test=workload` |
-| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency` |
-| ERRORS bits | as the interface chapter gives them | 2,722 reads judged exactly against the counters, 4 left open after an unknown reset phase | ECO bench, every run |
+| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle); 819.2 Gb/s with clk_line at 0.625 ns | sign-off bench, `+test=workload`, fn-base and fn-eco; `make bench-periods` |
+| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency`, fn-base and fn-eco |
+| ERRORS bits | as the interface chapter gives them | 2,797 reads judged exactly against the counters, 5 left open where the chapter leaves the outcome open (2,790 and 11 with clk_line at 0.625 ns) | ECO bench, every run, fn-eco and `make bench-periods` |
 | Setup at SS, both modes, 5% OCV | no negative slack | +45.5 ps (42 of 42 slack items) | release-1.2 |
 | Hold at every corner | no negative slack | +8.6 ps | release-1.2 |
 | Router violations, opens, shorts | none | 0 | release-1.2, routing |
@@ -54,8 +67,10 @@ sign-off timing itself.
 | ECO cells added | at most 1,220 (twice the estimate of 610) | 663 | release-1.2, goals |
 | ECO cells moved | 0 | 0 (none removed or resized; 2,374 nets rerouted) | release-1.2, goals |
 | Equivalence, netlist and RTL | equal | equal (sign-off's equiv and rtl, and the equivalence check) | release-1.2 |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%) | release-1.2 |
-| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches | release-1.2 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%); release 1.1's RTL 27 of 30, 17 of 20 | fn-eco; fn-base |
+| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches; release 1.1's RTL 99.66%, 98.28% | fn-eco; fn-base |
+| Gate-level simulation | every run on both netlists | 24 of 24 items, both configurations | fn-base, fn-eco |
+| Bench at another clk_line period | every run passes | 12 of 12 runs of each bench at 0.625 ns and at 0.666667 ns | `make bench-periods`, `runs/bench-1.2.rst` |
 | Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.2 |
 | Skew per domain, SS and FF | 60 ps | at most 36.0 ps | own clock report, release-1.2 |
 | Arrival spread at ratio crossings, SS and FF | 60 ps | at most 39.5 ps (`runs/crossings-1.2.rst`) | own crossing report, release-1.2 |
@@ -78,7 +93,13 @@ harness, the integration notes, and every own check with its self-test.
 The error summary ECO of release 1.2: its review (rows DR-19 to DR-27), the
 patched RTL, model and testbench, the ECO stages on release 1.1's routed
 database, its own sign-off configuration with the frozen table and goals,
-its views, and its landing checks. `signoff/pending` is empty.
+its views, and its landing checks. The testbench at any clk_line period
+(throughput from the period, every run of both benches at 0.625 ns), the
+slot history question (the scoreboard's 16 by 256 array is not hit by the
+simulator's queue fault, which needs a dimension that is not a power of
+two; a case and a run-time guard stand for it), and the error summary
+bench's reset, `presetn` and half-counter boundary tests (`runs/bench-1.2.rst`).
+`signoff/pending` is empty.
 
 Open, with their figures from release-1.2 (none is a sign-off item):
 
@@ -89,11 +110,13 @@ Open, with their figures from release-1.2 (none is a sign-off item):
 - The DRC deck checks a fifth of the windows in each draw. The ECO's layout
   passed five draws (the release's and seeds 2 to 5), which cover 305 of the
   560 windows and 591 of the 663 new cells, so the die is not covered whole.
-- Two of thirty mutants and three of twenty control mutants survive, all
-  in logic of release 1.1; `tb/README.rst` gives the reasons of release
-  1.1's survivors.
-- A further extension of the ECO's testbench passed the bench check after
-  the release run but was not landed (`runs/release-1.2.rst`).
+- Two of thirty mutants and three of twenty control mutants survive on the
+  ECO's RTL (three and three on release 1.1's), all in logic of release
+  1.1; `tb/README.rst` and the README of the patched testbench give the
+  reasons.
+- `first_entry` fails with clk_line below 0.35 ns: the window in which an
+  APB enable can act then reaches past its error pattern. Gate-level
+  simulation, coverage and mutants run at the period of `design.json` only.
 - The ECO adds two clk_line registers and two clock sinks (the specification
   says why), so its frozen table lists them under `except`.
 - The clean checkout of the release run stood outside the workspace, so
@@ -139,7 +162,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off, the own checks' self-tests and the ECO's testbench on the patched RTL. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and the error summary ECO through its routed database with its frozen check and equivalence check, and last the own clock and crossing reports on those parasitics |
+| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case, every bench run at 0.625 ns, and the ECO's testbench on the patched RTL, through sign-off and at 0.625 ns. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and the error summary ECO through its routed database with its frozen check and equivalence check, and last the own clock and crossing reports on those parasitics |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/`; the ECO stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
 | `make views` | the hand-off views of the final database in `build/nebo_vwr/views/` (see `doc/integration.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist; then the same for the error summary ECO on that database (`make eco-signoff`) |
@@ -149,6 +172,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make equivalence` | the routed netlist proved equal to the RTL (`EQUIVALENCE_DEF` names another DEF) |
 | `make self-tests` | each own check and the equivalence check run on a bad input of their own, which they must fail |
 | `make model` | the reference model's self-test |
+| `make bench-periods` | every bench run of `BENCH_DESIGN` (`design.json`) at clk_line period `BENCH_PERIOD` (0.625 ns), checked for BENCH PASS and the throughput figure |
+| `make slot-history-case` | the scoreboard's slot history pattern, built as sign-off builds the bench and in the own checks' simulator |
 
 `make ci` (`scripts/ci_halves.sh`) starts `make ci-function` and `make -j2 ci-layout` together, each into
 its own log under `build/ci/`, and prints each log when its half ends, followed
