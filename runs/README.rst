@@ -19,11 +19,12 @@ release-1.2     whole, both      +45.5      0       +8.6         none      0    
 =============== ================ ========== ======= ============ ========= =========== ========================
 
 bench-1.2, recorded in ``bench-1.2.rst``, is the testbench of release 1.2 as
-commit d9d5b2c holds it: every run of both benches at clk_line periods of
-0.666667 and 0.625 ns, the slot history case, and sign-off's function checks
-on both configurations (runs fn-base and fn-eco, which wrote their figures to
-``signoff.csv``). It changes no layout: a clean build of d9d5b2c gave every
-DEF of release-1.2 byte for byte, so it has no row in the table.
+commit 0871d42 holds it: every run of both benches at clk_line periods of
+0.666667 and 0.625 ns and a sweep of periods, the slot history case, and
+sign-off's function checks on both configurations (runs fn-base on d9d5b2c
+and fn-eco2 on 0871d42, which wrote their figures to ``signoff.csv``). It
+changes no layout: a clean build gave every DEF of release-1.2 byte for byte,
+so it has no row in the table.
 
 release-1.2, recorded in ``release-1.2.rst``, is the release run of commit
 6cf2a72: SIGNOFF PASS for release 1.1's rebuilt database and for the error

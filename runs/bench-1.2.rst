@@ -1,13 +1,14 @@
 bench-1.2: the testbench of release 1.2 at any clk_line period
 ==============================================================
 
-Commit d9d5b2c holds the testbench of release 1.2 as it now stands: the base
+Commit 0871d42 holds the testbench of release 1.2 as it now stands: the base
 bench (``tb/``) and the testbench hunks of the error summary patch
 (``eco/errors_summary.patch``). The RTL, the constraints, the flow, the ECO
 scripts and the RTL and model hunks of the patch are those of release 1.2
-(commit 6cf2a72). The runs below were made on d9d5b2c in the project's
-checkout. Later commits change documents and run records only, among them the
-README of the patched testbench inside the patch.
+(commit 6cf2a72). The base bench is that of commit d9d5b2c, on which run
+fn-base and the DEF rebuild were made; 0871d42 changes only testbench hunks
+of the patch, and run fn-eco2 was made on it. Later commits change documents
+and run records only.
 
 Throughput at any period
 ------------------------
@@ -30,11 +31,15 @@ and were mended (``tb/README.rst``, section Clock periods):
   error summary holds there too.
 - In the patched bench, ``clear_race`` could never place its clearing write
   at 0.625 ns (one pclk period is exactly 16 clk_line cycles, which divides
-  the design cycle); it now runs at L = 250.
+  the design cycle at L = 256). It first moved to L = 250 (commit d9d5b2c),
+  which passed at 0.625 and 0.666667 ns but, with ``read_boundary``, failed
+  to place its reads at 0.5, 0.55, 0.6 and 0.65 ns, where the pclk edges fall
+  on a few fixed phases of a 500-cycle design cycle. Both tests now run at
+  L = 254, a design cycle of 4 x 127 clk_line cycles (commit 0871d42).
 
 ``make bench-periods`` builds a bench as sign-off's bench check does and runs
 every run of a ``design.json`` at one period with ``+period_ns`` last. All
-runs of both benches, on d9d5b2c:
+runs of both benches, the base on d9d5b2c and the ECO on 0871d42:
 
 ======================== ============ ================= =================
 Bench                    Period (ns)  Runs that pass    Throughput (Gb/s)
@@ -51,6 +56,14 @@ base bench from 0.3 to 1.5 ns (``tb/README.rst``) passes every run from 0.35
 ns up. Below that ``first_entry`` fails, because the window in which an
 enable written over APB can act then reaches past its error pattern. This is
 a limit of the test, not mended.
+
+The ECO bench, swept the same way on 0871d42, passes every run at 0.5, 0.55,
+0.6, 0.625, 0.65 and 0.666667 ns. From 0.7 ns up the interface chapter leaves
+the deciding edge of a read open within its transfer (its rule holds for
+clk_line at 1.5 GHz or faster), so ``clear_race`` and ``read_boundary``, which
+require exact reads, fail there, and ``presetn_reads`` from 0.75 ns up. At
+0.45 ns ``read_boundary`` does not find its reads, and at 0.4 and 0.35 ns
+``presetn_reads`` also fails; these were not looked into further.
 
 The runner was seen to fail on bad inputs: a ``design.json`` with an unknown
 test and a run of its own period (12 of 14 runs pass, throughput 768.000
@@ -136,7 +149,8 @@ The patched testbench now holds:
   ``presetn`` by up to four pclk edges;
 - the error summary tests spread over four runs, within the twelve.
 
-ERRORS reads judged exactly / left open / not judged in each run:
+ERRORS reads judged exactly / left open / not judged in each run (the same on
+d9d5b2c and on 0871d42):
 
 ================================================== ================ ================
 Run                                                0.666667 ns      0.625 ns
@@ -188,13 +202,15 @@ port 3's held receiver bit written into a copy of the RTL fails it, but
 survivor 21 also inverts the value that the register feeds back to itself and
 remains a miss that needs clock delays.
 
-Run fn-eco, ``signoff/nebo_vwr_eco.toml`` on the patched copy::
+Run fn-eco2, ``signoff/nebo_vwr_eco.toml`` on the patched copy of 0871d42
+(run fn-eco on d9d5b2c, before the move to L = 254, passed the same five
+checks with the same figures)::
 
-    PASS  bench        17 of 17 items passed, 1062 s
-    PASS  coverage     3 of 3 items passed, 1239 s
-    PASS  rtl          7 of 7 items passed, 1581 s
-    PASS  gatesim      24 of 24 items passed, 2365 s
-    PASS  mutants      2 of 2 items passed, 2619 s
+    PASS  bench        17 of 17 items passed, 1031 s
+    PASS  coverage     3 of 3 items passed, 1329 s
+    PASS  rtl          7 of 7 items passed, 1505 s
+    PASS  gatesim      24 of 24 items passed, 2543 s
+    PASS  mutants      2 of 2 items passed, 2802 s
     N/A   record       5 figures were written to runs/signoff.csv, not compared
 
 Coverage 99.66% of lines (587 of 589) and 98.298% of branches (231 of 235).
@@ -202,11 +218,11 @@ Mutants 28 of 30 and 17 of 20 (one proved equivalent); survivors 11 and 15 of
 all modules and 93, 104 and 109 of control logic, all in logic of release 1.1,
 with their reasons in the README of the patched testbench. The ECO bench's
 workload window moved by 196 ns, because the workload run now reads the
-ERRORS bits before it, and ``--record`` wrote the new window into
+ERRORS bits before it, and ``--record`` (fn-eco) wrote the new window into
 ``runs/signoff.csv``; the other figures are unchanged. The bench check
-took 1,062 s against 103 s for the base; the patched bench's largest
+took 1,031 s against 103 s for the base; the patched bench's largest
 generated file is about 33 MB of C++, and its build shared the machine with
-the base run.
+the DEF rebuild and a CI dry run.
 
 Lock: ``signoff run CONFIG --only lock``, each with its own ``--out``, passed
 for both configurations (2 of 2 and 1 of 1 items).
@@ -215,9 +231,10 @@ DEFs
 ----
 
 ``make final eco-final`` at 8 threads from a clean clone of d9d5b2c (9 min
-22 s) rebuilt every DEF of release 1.2's release run byte for byte::
+22 s), and again from a clean clone of 0871d42 (9 min 39 s), rebuilt every
+DEF of release 1.2's release run byte for byte::
 
-    sha256, equal in release 1.2's run and this one (diff of the two lists: empty)
+    sha256, equal in release 1.2's run and both of these (diff of the lists: empty)
     54152e58096b08c9...  nebo_vwr/2_floorplan.def
     8a4035c65d04a2c6...  nebo_vwr/3_pdn.def
     8010d496161bf76f...  nebo_vwr/4_place.def
@@ -238,3 +255,11 @@ Not run
 - The bench under ``poppy verilate``: it builds, but accepted a comment that
   Verilator rejects and took other paths in the ``resets`` runs, so the
   period runs use Verilator (``tools/README.rst``).
+
+Landing check
+-------------
+
+A dry run of ``.ci/run`` from a clean clone of 0871d42 with an empty HOME
+passed in 31 min 35 s (function half 19 min 28 s, layout half 31 min 35 s);
+it ran the slot history case and its self-test and both benches at 0.625 ns
+besides the earlier steps. A dry run of 92b7401 had passed in 31 min 36 s.

@@ -28,16 +28,19 @@ and record not applicable). Every own check, the views check and the
 equivalence check passed on both layouts, and make ended with status 0 after
 97 min.
 
-The testbench of release 1.2 is that of commit d9d5b2c
-(`runs/bench-1.2.rst`). It holds at any clk_line period: the throughput
-figure is derived from the period given to the run, and both benches pass
-every run at 0.625 ns (819.2 Gb/s) and at the default period (768 Gb/s)
-with `make bench-periods`. The slot history of the scoreboard was checked
+The testbench of release 1.2 is that of commit 0871d42
+(`runs/bench-1.2.rst`). The throughput figure is derived from the period
+given to the run, and both benches pass every run at 0.625 ns (819.2 Gb/s)
+and at the default period (768 Gb/s) with `make bench-periods`; the base
+bench passes from 0.35 to 1.5 ns, and the ECO bench from 0.5 to 0.666667 ns
+(slower clk_line leaves its reads open by the interface chapter). The slot history of the scoreboard was checked
 against the simulator's queue fault by a case of its own, and the error
 summary bench has its boundary, reset and `presetn` tests. The RTL,
 constraints, flow and ECO scripts are those of 6cf2a72, and `make` rebuilds
 every DEF of release 1.2 byte for byte. Sign-off's function checks (bench,
-coverage, mutants, gatesim, rtl) passed on d9d5b2c for both configurations.
+coverage, mutants, gatesim, rtl) passed for both configurations (the base
+bench on d9d5b2c, whose base bench 0871d42 keeps, and the ECO bench on
+0871d42).
 Later commits touch documents and run records only.
 
 Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
@@ -47,14 +50,14 @@ Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
 
 Figures from the release run of commit 6cf2a72, on the ECO's layout unless
 marked; the function rows come from the runs of the testbench of commit
-d9d5b2c (fn-base and fn-eco in `runs/bench-1.2.rst`). The block is one level, so these flat timing figures are the
+0871d42 (fn-base and fn-eco2 in `runs/bench-1.2.rst`). The block is one level, so these flat timing figures are the
 sign-off timing itself.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle); 819.2 Gb/s with clk_line at 0.625 ns | sign-off bench, `+test=workload`, fn-base and fn-eco; `make bench-periods` |
-| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency`, fn-base and fn-eco |
-| ERRORS bits | as the interface chapter gives them | 2,797 reads judged exactly against the counters, 5 left open where the chapter leaves the outcome open (2,790 and 11 with clk_line at 0.625 ns) | ECO bench, every run, fn-eco and `make bench-periods` |
+| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle); 819.2 Gb/s with clk_line at 0.625 ns | sign-off bench, `+test=workload`, fn-base and fn-eco2; `make bench-periods` |
+| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency`, fn-base and fn-eco2 |
+| ERRORS bits | as the interface chapter gives them | 2,797 reads judged exactly against the counters, 5 left open where the chapter leaves the outcome open (2,790 and 11 with clk_line at 0.625 ns) | ECO bench, every run, fn-eco2 and `make bench-periods` |
 | Setup at SS, both modes, 5% OCV | no negative slack | +45.5 ps (42 of 42 slack items) | release-1.2 |
 | Hold at every corner | no negative slack | +8.6 ps | release-1.2 |
 | Router violations, opens, shorts | none | 0 | release-1.2, routing |
@@ -67,9 +70,9 @@ sign-off timing itself.
 | ECO cells added | at most 1,220 (twice the estimate of 610) | 663 | release-1.2, goals |
 | ECO cells moved | 0 | 0 (none removed or resized; 2,374 nets rerouted) | release-1.2, goals |
 | Equivalence, netlist and RTL | equal | equal (sign-off's equiv and rtl, and the equivalence check) | release-1.2 |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%); release 1.1's RTL 27 of 30, 17 of 20 | fn-eco; fn-base |
-| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches; release 1.1's RTL 99.66%, 98.28% | fn-eco; fn-base |
-| Gate-level simulation | every run on both netlists | 24 of 24 items, both configurations | fn-base, fn-eco |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%); release 1.1's RTL 27 of 30, 17 of 20 | fn-eco2; fn-base |
+| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches; release 1.1's RTL 99.66%, 98.28% | fn-eco2; fn-base |
+| Gate-level simulation | every run on both netlists | 24 of 24 items, both configurations | fn-base, fn-eco2 |
 | Bench at another clk_line period | every run passes | 12 of 12 runs of each bench at 0.625 ns and at 0.666667 ns | `make bench-periods`, `runs/bench-1.2.rst` |
 | Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.2 |
 | Skew per domain, SS and FF | 60 ps | at most 36.0 ps | own clock report, release-1.2 |
