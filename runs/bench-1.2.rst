@@ -16,7 +16,7 @@ Throughput at any period
 The workload run computed its figure with a constant of 48 Gb/s per port, so
 every period printed 768. It now derives it from the period that the run is
 given (``+period_ns``), as 32 bits per port per clk_line cycle over the
-measured window of 1,024 cycles. Three tests also held a period of their own
+measured window of 1,024 cycles. The checks that held a period of their own
 and were mended (``tb/README.rst``, section Clock periods):
 
 - ``first_entry`` required the clk_line and pclk phases to repeat after a
