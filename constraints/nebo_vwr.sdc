@@ -10,7 +10,18 @@ if {$mode ni {func shift}} {
 }
 
 # times in ps, loads in fF
-set line_period [expr {$mode eq "func" ? 666.667 : 10000.0}]
+# The clk_line period of functional mode is a parameter of the build:
+# LINE_PERIOD_PS gives it for a speed grade (625 for the 1.6 GHz grade),
+# and 666.667 (1.5 GHz) stands when it is unset. Every other figure below
+# is absolute or follows from it.
+set func_line_period 666.667
+if {[info exists ::env(LINE_PERIOD_PS)] && $::env(LINE_PERIOD_PS) ne ""} {
+    set func_line_period $::env(LINE_PERIOD_PS)
+    if {![string is double -strict $func_line_period] || $func_line_period <= 0} {
+        error "nebo_vwr.sdc: LINE_PERIOD_PS is not a period in ps: $func_line_period"
+    }
+}
+set line_period [expr {$mode eq "func" ? $func_line_period : 10000.0}]
 set trace_period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
 set apb_period 10000.0
 
@@ -36,7 +47,8 @@ create_clock -name clk_trc -period $trace_period [get_ports clk_trc]
 # pclk
 create_clock -name pclk -period $apb_period [get_ports pclk]
 
-# uncertainty, 3% of each period for setup
+# uncertainty, 3% of the 1.5 GHz periods for setup, the same at every
+# grade, since the PHY clock's jitter does not shrink with the period
 if {$mode eq "func"} {
     set_clock_uncertainty -setup 20 [get_clocks clk_line]
     set_clock_uncertainty -setup 40 [get_clocks clk_half]

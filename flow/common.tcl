@@ -2,6 +2,20 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set design nebo_vwr
 
+# A stage setting from the environment, else its value for the 1.5 GHz
+# build. A speed grade gives its own values in its settings file, by stage.
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+        if {![string is double -strict $value]} {
+            error "flow setting $name is not a number: $value"
+        }
+        puts "flow setting $name = $value"
+        return $value
+    }
+    return $default
+}
+
 # kit files
 set vt_flavors {LVT RVT SLVT}
 set macro_masters {fakeregfile_128x64 fakeram7_128x64}

@@ -24,7 +24,7 @@ clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
-    -max_skew 40
+    -max_skew [flow_setting CTS_MAX_SKEW 40]
 set_dont_touch $clock_gates
 puts "cts: [llength [get_cells -filter {ref_name =~ ICG*} *]] clock gates after the tree"
 
@@ -439,8 +439,8 @@ dict for {piece members} $channel_groups {
 set channel_moved [llength $channel_fixed]
 puts "cts: [llength $channel_rows] channel row pieces, $channel_moved clock buffers moved onto their supply straps"
 
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 10]
+repair_timing -hold -hold_margin [flow_setting CTS_HOLD_MARGIN 5]
 detailed_placement
 check_placement
 foreach inst $channel_fixed {

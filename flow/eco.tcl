@@ -89,11 +89,11 @@ foreach clock {clk_line clk_half clk_quarter} {
 
 puts "eco: [llength $upsized] clock tree buffers of the latest sinks upsized"
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [flow_setting ECO_SETUP_MARGIN 5]
 
 # Hold repair also pads ends that meet the margin narrowly, some thousands
 # of them, so it runs only when an end misses the margin.
-set hold_margin 5
+set hold_margin [flow_setting ECO_HOLD_MARGIN 5]
 if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -min -corner slow] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -16,6 +16,14 @@ export PLATFORM_DIR SDC_FILE NETLIST THREADS CORE_SIZE
 export RESULTS_DIR := $(BUILD_DIR)
 export RTL_FILES
 
+# A speed grade's settings, by stage (empty for the 1.5 GHz build): the
+# file exports each stage's variables and lists their values in
+# STAGE_SETTINGS_<stage>, which enter that stage's input sum.
+GRADE_SETTINGS ?=
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
+
 LOGS := $(BUILD_DIR)/logs
 SUMS := $(BUILD_DIR)/sums
 FLOW_COMMON := flow/common.tcl flow/scan.tcl $(SDC_FILE)
@@ -40,14 +48,14 @@ $(SUMS)/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call input_sum,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl))
-$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl,$(CORE_SIZE)))
-$(eval $(call input_sum,pdn,$(FLOW_COMMON) flow/pdn.tcl))
-$(eval $(call input_sum,place,$(FLOW_COMMON) flow/place.tcl))
-$(eval $(call input_sum,cts,$(FLOW_COMMON) flow/cts.tcl))
-$(eval $(call input_sum,route,$(FLOW_COMMON) flow/route.tcl))
-$(eval $(call input_sum,eco,$(FLOW_COMMON) flow/eco.tcl))
-$(eval $(call input_sum,final,$(FLOW_COMMON) flow/final.tcl flow/merge_gds.py))
+$(eval $(call input_sum,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(STAGE_SETTINGS_synth)))
+$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl,$(strip $(CORE_SIZE) $(STAGE_SETTINGS_floorplan))))
+$(eval $(call input_sum,pdn,$(FLOW_COMMON) flow/pdn.tcl,$(STAGE_SETTINGS_pdn)))
+$(eval $(call input_sum,place,$(FLOW_COMMON) flow/place.tcl,$(STAGE_SETTINGS_place)))
+$(eval $(call input_sum,cts,$(FLOW_COMMON) flow/cts.tcl,$(STAGE_SETTINGS_cts)))
+$(eval $(call input_sum,route,$(FLOW_COMMON) flow/route.tcl,$(STAGE_SETTINGS_route)))
+$(eval $(call input_sum,eco,$(FLOW_COMMON) flow/eco.tcl,$(STAGE_SETTINGS_eco)))
+$(eval $(call input_sum,final,$(FLOW_COMMON) flow/final.tcl flow/merge_gds.py,$(STAGE_SETTINGS_final)))
 
 # synthesis keeps the old netlist when the new one has the same bytes
 $(NETLIST): $(SUMS)/synth.sum

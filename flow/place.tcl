@@ -6,7 +6,7 @@ set_dont_use $repair_dont_use
 free_hold_buffers
 
 # first global placement
-set density 0.70
+set density [flow_setting PLACE_DENSITY 0.70]
 global_placement -timing_driven -routability_driven -density $density
 
 # scan chains by location

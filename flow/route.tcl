@@ -15,8 +15,8 @@ report_stage 6_global_route
 # Hold is repaired with 10 ps in hand, because the extracted wires of
 # detailed routing took 6.4 ps of a 5 ps margin at the fast corner.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin [flow_setting ROUTE_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting ROUTE_HOLD_MARGIN 10]
 detailed_placement
 global_route -end_incremental
 
