@@ -13,6 +13,7 @@ include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: all ci ci-function ci-layout ci-layout-checks ci-layout-timing model signoff early power-sources picture \
     self-tests

@@ -1,0 +1,87 @@
+# 1.6 GHz grade: release 1.2's function (the frozen RTL with the error
+# summary patch), built again from its own synthesis at clk_line 0.625 ns on
+# the 1.5 GHz outline and pins, with the 1.5 GHz stage scripts and the
+# settings of grade/settings.mk
+
+GRADE_DIR := build/nebo_vwr_1600
+GRADE_SOURCE := $(GRADE_DIR)/src
+GRADE_CONFIG := signoff/nebo_vwr_1600.toml
+GRADE_SETTINGS_FILE := grade/settings.mk
+GRADE_PERIOD_NS := 0.625
+GRADE_SUMS := $(GRADE_DIR)/sums
+GRADE_RTL = $(GRADE_SOURCE)/rtl/vwr_pkg.sv $(filter-out %/vwr_pkg.sv,$(sort $(wildcard $(GRADE_SOURCE)/rtl/*.sv)))
+GRADE_SIGNOFF_DIR := build/signoff/nebo_vwr_1600
+# the grade's stages: the 1.5 GHz flow in the grade's folder, on its source, with its settings
+GRADE_FLOW = BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+GRADE_MAKE = $(MAKE) $(GRADE_FLOW)
+
+.PHONY: grade-source grade-synth grade-place grade-route grade-final grade-signoff grade-own-checks grade-views \
+    grade-views-check grade-equivalence grade-early ci-grade-function ci-grade-layout
+
+grade-source: $(GRADE_SOURCE)/design.json
+
+GRADE_SOURCE_INPUTS = $(ECO_PATCH) $(RTL_FILES) design.json grade/design_json.py \
+    $(sort $(wildcard tb/*.sv tb/cells/*.v tb/macros/*.sv model/*.py))
+
+$(GRADE_SUMS)/source.sum: FORCE
+	@mkdir -p $(@D)
+	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the patched RTL, model and testbench in a copy of the frozen sources, as
+# for the ECO, with the grade's period and paths in its design.json
+$(GRADE_SOURCE)/design.json: $(GRADE_SUMS)/source.sum
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb model design.json $(GRADE_SOURCE)/
+	patch -p1 -s -d $(GRADE_SOURCE) < $(ECO_PATCH)
+	$(PYTHON_EXE) grade/design_json.py $@ --period-ns $(GRADE_PERIOD_NS) \
+	    --from-source $(ECO_SOURCE) --to-source $(GRADE_SOURCE) --note-key comment
+
+grade-synth: grade-source
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source
+	$(GRADE_MAKE) place
+
+grade-route: grade-source
+	$(GRADE_MAKE) route
+
+grade-final: grade-source
+	$(GRADE_MAKE) final
+
+# the grade's checks take its period from the settings file
+GRADE_CHECKS = RESET_FILES="$(GRADE_RTL) $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)" \
+    TIMING_SPEF_SS=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef TIMING_SPEF_TT=$(GRADE_SIGNOFF_DIR)/parasitics/TT.spef \
+    TIMING_SPEF_FF=$(GRADE_SIGNOFF_DIR)/parasitics/FF.spef
+GRADE_EQUIVALENCE = EQUIVALENCE_RTL="$(GRADE_RTL)" EQUIVALENCE_STAGES=$(GRADE_DIR)/synth/stages
+
+# sign-off of the grade's layout, then the own checks, the views and equivalence on it
+grade-signoff: grade-final
+	status=0; signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	    $(MAKE) -k grade-own-checks grade-views-check grade-equivalence || status=1; \
+	    exit $$status
+
+grade-own-checks:
+	$(GRADE_MAKE) -k own-checks $(GRADE_CHECKS)
+
+grade-views: grade-final
+	$(GRADE_MAKE) views -o $(GRADE_DIR)/$(DESIGN).gds
+
+grade-views-check: grade-views
+	$(GRADE_MAKE) views-check -o $(GRADE_DIR)/$(DESIGN).gds
+
+grade-equivalence:
+	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_DEF=$(GRADE_DIR)/7_final.def
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/4_place.def --out $(CI_DIR)/grade_early -j $(JOBS)
+
+# landing checks of the grade: its flow through the repair on the routed
+# database, held to the same failures as the 1.5 GHz flow, the early run on
+# its placement and the equivalence of its last netlist
+ci-grade-layout: grade-source
+	$(GRADE_MAKE) eco
+	$(MAKE) grade-early JOBS=1
+	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(GRADE_DIR)/6_eco.def
+	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 6 -D layout=$(GRADE_DIR)/6_eco.def

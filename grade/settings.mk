@@ -1,0 +1,30 @@
+# Settings of the 1.6 GHz grade (nebo_vwr_1600), by stage. The stage scripts
+# are those of the 1.5 GHz build; each reads its settings from the
+# environment and keeps its 1.5 GHz value where none is given here. A
+# stage's settings enter its input sum, so changing one reruns that stage
+# and the stages after it.
+
+# every stage: the clk_line period of functional mode, in ps, which the
+# constraints read (clk_half and clk_quarter follow from it)
+export LINE_PERIOD_PS := 625
+GRADE_PERIOD := LINE_PERIOD_PS=$(LINE_PERIOD_PS)
+
+# synthesis
+STAGE_SETTINGS_synth := $(GRADE_PERIOD)
+
+# floorplan and power grid: the 1.5 GHz outline, regions, macro places and grid
+STAGE_SETTINGS_floorplan := $(GRADE_PERIOD)
+STAGE_SETTINGS_pdn := $(GRADE_PERIOD)
+
+# placement
+STAGE_SETTINGS_place := $(GRADE_PERIOD)
+
+# clock tree and its repair
+STAGE_SETTINGS_cts := $(GRADE_PERIOD)
+
+# global and detailed routing, with repair on the global routes
+STAGE_SETTINGS_route := $(GRADE_PERIOD)
+
+# repair on the routed database, and the final stage
+STAGE_SETTINGS_eco := $(GRADE_PERIOD)
+STAGE_SETTINGS_final := $(GRADE_PERIOD)
