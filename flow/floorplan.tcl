@@ -244,23 +244,6 @@ tapcell \
     -halo_width_y $halo
 
 # pins
-set die_x1 $die_width
-set die_y1 $die_height
-set slice [expr {($core_y1 - $core_y0) / 8}]
-for {set port 0} {$port < 16} {incr port} {
-    set pins {}
-    foreach bus {rx_data tx_data} {
-        for {set bit [expr {32 * $port}]} {$bit < 32 * $port + 32} {incr bit} {
-            lappend pins "$bus\[$bit\]"
-        }
-    }
-    lappend pins "rx_mark\[$port\]" "tx_mark\[$port\]"
-    set top [expr {$core_y1 - ($port % 8) * $slice}]
-    set edge [expr {$port < 8 ? "left" : "right"}]
-    set_io_pin_constraint -pin_names $pins \
-        -region [format "%s:%.3f-%.3f" $edge [expr {$top - $slice}] $top]
-}
-
 proc bus_bits {name first last} {
     set bits {}
     for {set bit $first} {$bit <= $last} {incr bit} {
@@ -269,33 +252,80 @@ proc bus_bits {name first last} {
     return $bits
 }
 
-# the trace bus spreads over the macro rows and leaves the middle to the clocks
-set gap 3.0
-foreach {bus edge} {trc_in top trc_out bottom} {
-    set_io_pin_constraint -pin_names [bus_bits $bus 0 191] \
-        -region [format "%s:%.3f-%.3f" $edge $row_x0 [expr {$middle_x - $gap}]]
-    set_io_pin_constraint -pin_names [bus_bits $bus 192 383] \
-        -region [format "%s:%.3f-%.3f" $edge [expr {$middle_x + $gap}] $row_x1]
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    # A grade built in another's footprint takes every signal pin from that
+    # footprint's table, because placement by connectivity moves pins with
+    # each new netlist.
+    set handle [open $::env(PIN_TABLE)]
+    set placed 0
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 6} {
+            error "floorplan: unparsed line in $::env(PIN_TABLE): $line"
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $handle
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "floorplan: the pin table places $placed pins, the netlist has $signals"
+    }
+    puts "floorplan: $placed pins from $::env(PIN_TABLE)"
+} else {
+    set die_x1 $die_width
+    set die_y1 $die_height
+    set slice [expr {($core_y1 - $core_y0) / 8}]
+    for {set port 0} {$port < 16} {incr port} {
+        set pins {}
+        foreach bus {rx_data tx_data} {
+            for {set bit [expr {32 * $port}]} {$bit < 32 * $port + 32} {incr bit} {
+                lappend pins "$bus\[$bit\]"
+            }
+        }
+        lappend pins "rx_mark\[$port\]" "tx_mark\[$port\]"
+        set top [expr {$core_y1 - ($port % 8) * $slice}]
+        set edge [expr {$port < 8 ? "left" : "right"}]
+        set_io_pin_constraint -pin_names $pins \
+            -region [format "%s:%.3f-%.3f" $edge [expr {$top - $slice}] $top]
+    }
+
+    # the trace bus spreads over the macro rows and leaves the middle to the clocks
+    set gap 3.0
+    foreach {bus edge} {trc_in top trc_out bottom} {
+        set_io_pin_constraint -pin_names [bus_bits $bus 0 191] \
+            -region [format "%s:%.3f-%.3f" $edge $row_x0 [expr {$middle_x - $gap}]]
+        set_io_pin_constraint -pin_names [bus_bits $bus 192 383] \
+            -region [format "%s:%.3f-%.3f" $edge [expr {$middle_x + $gap}] $row_x1]
+    }
+
+    set apb_pins [concat pclk presetn psel penable pwrite pready pslverr \
+        [bus_bits paddr 0 15] [bus_bits pwdata 0 31] [bus_bits prdata 0 31]]
+    set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $row_x1 $core_x1]
+    set test_pins [concat test_mode scan_en [bus_bits scan_in 0 31] [bus_bits scan_out 0 31]]
+    set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.3f-%.3f" $core_x0 $row_x0]
+
+    # Clock and reset pins stand on M5 tracks with their whole length inside the
+    # die, because a pin centred on the edge lets the router's access reach past it.
+    set pin_x [expr {0.012 + 0.048 * round(($middle_x - 0.012) / 0.048)}]
+    set pin_length 0.084
+    set pin_y0 [expr {$pin_length / 2}]
+    set pin_y1 [expr {$die_y1 - $pin_length / 2}]
+    place_pin -pin_name clk_line -layer M5 -location [list $pin_x $pin_y0] -pin_size [list 0.024 $pin_length]
+    place_pin -pin_name line_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y0] -pin_size [list 0.024 $pin_length]
+    place_pin -pin_name clk_trc -layer M5 -location [list $pin_x $pin_y1] -pin_size [list 0.024 $pin_length]
+    place_pin -pin_name trc_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y1] -pin_size [list 0.024 $pin_length]
+
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 }
-
-set apb_pins [concat pclk presetn psel penable pwrite pready pslverr \
-    [bus_bits paddr 0 15] [bus_bits pwdata 0 31] [bus_bits prdata 0 31]]
-set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $row_x1 $core_x1]
-set test_pins [concat test_mode scan_en [bus_bits scan_in 0 31] [bus_bits scan_out 0 31]]
-set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.3f-%.3f" $core_x0 $row_x0]
-
-# Clock and reset pins stand on M5 tracks with their whole length inside the
-# die, because a pin centred on the edge lets the router's access reach past it.
-set pin_x [expr {0.012 + 0.048 * round(($middle_x - 0.012) / 0.048)}]
-set pin_length 0.084
-set pin_y0 [expr {$pin_length / 2}]
-set pin_y1 [expr {$die_y1 - $pin_length / 2}]
-place_pin -pin_name clk_line -layer M5 -location [list $pin_x $pin_y0] -pin_size [list 0.024 $pin_length]
-place_pin -pin_name line_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y0] -pin_size [list 0.024 $pin_length]
-place_pin -pin_name clk_trc -layer M5 -location [list $pin_x $pin_y1] -pin_size [list 0.024 $pin_length]
-place_pin -pin_name trc_rst_n -layer M5 -location [list [expr {$pin_x + 1.008}] $pin_y1] -pin_size [list 0.024 $pin_length]
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 
 # scan flops in place of plain flops
 swap_scan_flops

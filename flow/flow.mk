@@ -49,7 +49,7 @@ $(SUMS)/$(1).sum: FORCE
 endef
 
 $(eval $(call input_sum,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(STAGE_SETTINGS_synth)))
-$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl,$(strip $(CORE_SIZE) $(STAGE_SETTINGS_floorplan))))
+$(eval $(call input_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(PIN_TABLE),$(strip $(CORE_SIZE) $(STAGE_SETTINGS_floorplan))))
 $(eval $(call input_sum,pdn,$(FLOW_COMMON) flow/pdn.tcl,$(STAGE_SETTINGS_pdn)))
 $(eval $(call input_sum,place,$(FLOW_COMMON) flow/place.tcl,$(STAGE_SETTINGS_place)))
 $(eval $(call input_sum,cts,$(FLOW_COMMON) flow/cts.tcl,$(STAGE_SETTINGS_cts)))

@@ -12,8 +12,12 @@ GRADE_PERIOD := LINE_PERIOD_PS=$(LINE_PERIOD_PS)
 # synthesis
 STAGE_SETTINGS_synth := $(GRADE_PERIOD)
 
-# floorplan and power grid: the 1.5 GHz outline, regions, macro places and grid
-STAGE_SETTINGS_floorplan := $(GRADE_PERIOD)
+# floorplan and power grid: the 1.5 GHz outline, regions, macro places and
+# grid, and every signal pin where release 1.2 has it (the table is written
+# from release 1.2's final DEF by grade/pin_table.py, and its content enters
+# the floorplan's input sum)
+export PIN_TABLE := grade/pins.txt
+STAGE_SETTINGS_floorplan := $(GRADE_PERIOD) PIN_TABLE=$(PIN_TABLE)
 STAGE_SETTINGS_pdn := $(GRADE_PERIOD)
 
 # placement
