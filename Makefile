@@ -41,11 +41,13 @@ SIGNOFF_JOBS ?= 8
 
 # The own checks run after sign-off whatever its verdict, and the target
 # fails when any part does.
-# Release 1.1's database is signed off first, then the ECO on it.
+# Release 1.1's database is signed off first, then the ECO on it, then the
+# 1.6 GHz grade from its own synthesis.
 signoff: final views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
 	    $(MAKE) eco-signoff || status=1; \
+	    $(MAKE) grade-signoff || status=1; \
 	    exit $$status
 
 # The landing checks run as two halves side by side (scripts/ci_halves.sh).

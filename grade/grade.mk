@@ -16,7 +16,7 @@ GRADE_FLOW = BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" GRADE_SETTINGS=$(GR
 GRADE_MAKE = $(MAKE) $(GRADE_FLOW)
 
 .PHONY: grade-source grade-synth grade-place grade-route grade-final grade-signoff grade-own-checks grade-views \
-    grade-views-check grade-equivalence grade-early ci-grade-function ci-grade-layout
+    grade-views-check grade-equivalence grade-early grade-picture grade-eco ci-grade-layout ci-grade-checks ci-grade-timing
 
 grade-source: $(GRADE_SOURCE)/design.json
 
@@ -74,14 +74,23 @@ grade-views-check: grade-views
 grade-equivalence:
 	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_DEF=$(GRADE_DIR)/7_final.def
 
+grade-picture: grade-final
+	$(GRADE_MAKE) $(GRADE_DIR)/7_final.png
+
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/4_place.def --out $(CI_DIR)/grade_early -j $(JOBS)
 
 # landing checks of the grade: its flow through the repair on the routed
 # database, held to the same failures as the 1.5 GHz flow, the early run on
 # its placement and the equivalence of its last netlist
-ci-grade-layout: grade-source
+grade-eco: grade-source
 	$(GRADE_MAKE) eco
+
+ci-grade-layout: ci-grade-checks ci-grade-timing
+
+ci-grade-checks: grade-eco
 	$(MAKE) grade-early JOBS=1
 	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(GRADE_DIR)/6_eco.def
+
+ci-grade-timing: grade-eco
 	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 6 -D layout=$(GRADE_DIR)/6_eco.def

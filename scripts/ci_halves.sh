@@ -2,8 +2,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The two halves run side by side, each into its own log, which is printed
-# whole once that half ends so that their lines never mix.
+# The function half, the 1.5 GHz layout half and the 1.6 GHz grade's layout
+# run side by side, each into its own log, which is printed whole once that
+# part ends so that their lines never mix.
 mkdir -p build/ci
 
 run_half() {
@@ -24,12 +25,15 @@ run_half function ci-function &
 function_job=$!
 run_half layout -j2 ci-layout &
 layout_job=$!
+run_half grade -j2 ci-grade-layout &
+grade_job=$!
 
 failed=0
 wait "$function_job" || failed=$((failed + 1))
 wait "$layout_job" || failed=$((failed + 1))
+wait "$grade_job" || failed=$((failed + 1))
 
 echo "==== wall times"
-cat build/ci/function.time build/ci/layout.time
-echo "halves: $((2 - failed)) passed, $failed failed"
+cat build/ci/function.time build/ci/layout.time build/ci/grade.time
+echo "parts: $((3 - failed)) passed, $failed failed"
 test "$failed" -eq 0
