@@ -50,11 +50,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_SS.spef $(VIEWS_SCRIPTS)
 views-check: views-lef views-liberty
 	set -o pipefail; $(PYTHON_EXE) scripts/check_lef_pins.py --lef $(VIEWS_DIR)/$(DESIGN).lef \
 	    --def $(BUILD_DIR)/7_final.def | tee $(LOGS)/views_pin_check.log
-	HARNESS_VIEWS=$(abspath $(VIEWS_DIR)) HARNESS_LOG=$(abspath $(LOGS))/views_port_timing.log \
-	    $(timing_run) harness/port_timing.tcl
+	LINE_PERIOD_PS=$(LINE_PERIOD_PS) HARNESS_VIEWS=$(abspath $(VIEWS_DIR)) \
+	    HARNESS_LOG=$(abspath $(LOGS))/views_port_timing.log $(timing_run) harness/port_timing.tcl
 
 # each check seen to fail on a bad input: a pin moved to another layer and
-# 12 nm aside, and a top whose registers are clocked at the block's pin
+# 12 nm aside, a top whose registers are clocked at the block's pin, a
+# clk_line period of 500 ps, and a period that is no number
 views-check-self-test: views-lef views-liberty
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	sed '0,/LAYER M5 ;/s//LAYER M6 ;/; 0,/RECT  135.408 0 /s//RECT  135.420 0 /' \
@@ -68,3 +69,11 @@ views-check-self-test: views-lef views-liberty
 	HARNESS_VIEWS=$(abspath $(VIEWS_DIR)) HARNESS_ARRIVALS=$(abspath $(VIEWS_CHECK_DIR)) \
 	    HARNESS_LOG=$(abspath $(VIEWS_CHECK_DIR))/port_timing.log $(timing_run) harness/port_timing.tcl; \
 	    test $$? -eq 1 && echo "self-test passed: registers at the block's pin fail the port timing"
+	LINE_PERIOD_PS=500 HARNESS_VIEWS=$(abspath $(VIEWS_DIR)) HARNESS_LOG=$(abspath $(VIEWS_CHECK_DIR))/short_period.log \
+	    $(timing_run) harness/port_timing.tcl > $(VIEWS_CHECK_DIR)/short_period.out; \
+	    status=$$?; grep -E "link transmit|port timing" $(VIEWS_CHECK_DIR)/short_period.out; \
+	    test $$status -eq 1 && grep -q "^SS .*link transmit .*MISSED" $(VIEWS_CHECK_DIR)/short_period.out \
+	    && echo "self-test passed: a clk_line period of 500 ps fails the port timing"
+	LINE_PERIOD_PS=fast HARNESS_VIEWS=$(abspath $(VIEWS_DIR)) HARNESS_LOG=$(abspath $(VIEWS_CHECK_DIR))/bad_period.log \
+	    $(timing_run) harness/port_timing.tcl; \
+	    test $$? -eq 2 && echo "self-test passed: a period that is no number fails the port timing"

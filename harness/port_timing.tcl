@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] .. scripts timing_session.tcl]
 set views [setting HARNESS_VIEWS $project/build/nebo_vwr/views]
 set arrivals [setting HARNESS_ARRIVALS $views]
 
+# functional clk_line period in ps, as the constraints take it
+set line_period [setting LINE_PERIOD_PS 666.667]
+if {![string is double -strict $line_period] || $line_period <= 0} {
+  give_up "LINE_PERIOD_PS is not a period in ps: $line_period"
+}
+
 if {![info exists env(TIMING_CORNER)]} {
   set log [setting HARNESS_LOG $views/port_timing.log]
   lassign [corner_rows [info script] {SS TT FF} $log] failed rows
@@ -13,12 +19,14 @@ if {![info exists env(TIMING_CORNER)]} {
       set failed [expr {max($failed, 1)}]
     }
   }
-  puts "times in ps, budgets outside the block from its mean clock arrival, full log in $log"
+  puts "clk_line period $line_period ps; times in ps, budgets outside the block from its mean clock arrival,"
+  puts "full log in $log"
   puts [expr {$failed == 0 ? "port timing: PASS" : "port timing: FAIL"}]
   exit $failed
 }
 
 set corner $env(TIMING_CORNER)
+puts "$corner clk_line period $line_period ps"
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set model $views/nebo_vwr_$corner.lib
 set arrival_file $arrivals/nebo_vwr_${corner}_arrival.tcl
@@ -45,7 +53,7 @@ link_design nebo_vwr_harness
 source $arrival_file
 
 # clocks at the top's pins
-create_clock -name clk_line -period 666.667 [get_ports clk_line]
+create_clock -name clk_line -period $line_period [get_ports clk_line]
 create_clock -name clk_trc -period 1000.0 [get_ports clk_trc]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_clock_uncertainty -setup 20 [get_clocks clk_line]
@@ -86,6 +94,12 @@ proc bits {name first last} {
   return $ports
 }
 
+# the scan budgets are 30% of each chain's period, rounded to 0.1 ps
+proc line_share {fraction} {
+  global line_period
+  return [expr {round($fraction * $line_period * 10) / 10.0}]
+}
+
 # port budgets outside the block, ps
 set budgets [list \
   "link receive" {rx_data[*] rx_mark[*]} clk_line input 240 \
@@ -94,12 +108,12 @@ set budgets [list \
   "trace out" {trc_out[*]} clk_trc output 500 \
   "APB in" {paddr[*] psel penable pwrite pwdata[*]} pclk input 4500 \
   "APB out" {prdata[*] pready pslverr} pclk output 4500 \
-  "scan in, half" [bits scan_in 0 13] clk_line input 400 \
-  "scan out, half" [bits scan_out 0 13] clk_line output 400 \
-  "scan in, quarter" [bits scan_in 14 16] clk_line input 800 \
-  "scan out, quarter" [bits scan_out 14 16] clk_line output 800 \
-  "scan in, line" [bits scan_in 17 28] clk_line input 200 \
-  "scan out, line" [bits scan_out 17 28] clk_line output 200 \
+  "scan in, half" [bits scan_in 0 13] clk_line input [line_share 0.6] \
+  "scan out, half" [bits scan_out 0 13] clk_line output [line_share 0.6] \
+  "scan in, quarter" [bits scan_in 14 16] clk_line input [line_share 1.2] \
+  "scan out, quarter" [bits scan_out 14 16] clk_line output [line_share 1.2] \
+  "scan in, line" [bits scan_in 17 28] clk_line input [line_share 0.3] \
+  "scan out, line" [bits scan_out 17 28] clk_line output [line_share 0.3] \
   "scan in, trace" [bits scan_in 29 29] clk_trc input 300 \
   "scan out, trace" [bits scan_out 29 29] clk_trc output 300 \
   "scan in, APB" [bits scan_in 30 31] pclk input 3000 \
@@ -155,7 +169,7 @@ foreach {label patterns clock direction budget} $budgets {
   lassign [worst min [list $side $ports]] hold hold_start hold_end
   set setup_at [expr {$direction eq "input" ? $setup_start : $setup_end}]
   set hold_at [expr {$direction eq "input" ? $hold_start : $hold_end}]
-  puts [join [list ROW $corner $label $clock $budget $mean_arrival($clock) $setup $hold $setup_at $hold_at \
+  puts [join [list ROW $corner $label $clock [format %g $budget] $mean_arrival($clock) $setup $hold $setup_at $hold_at \
     [result $setup $hold]] "\t"]
 }
 

@@ -4,19 +4,33 @@ set ratio_clocks {clk_line clk_half clk_quarter}
 set outside_clocks {clk_trc pclk}
 set spread_limit 60
 
+# The 1.6 GHz grade builds its tree for less spread on the clk_half to
+# clk_line pairs, whose setup is the tightest at 625 ps. The aim is noted
+# beside the limit and never fails the report.
+set half_line_aim 30
+
 if {![info exists env(TIMING_CORNER)]} {
   set report [setting TIMING_REPORT $project/build/nebo_vwr/reports/crossing_report.rst]
-  lassign [corner_rows [info script] {SS FF} [file rootname $report].log] failed rows
-  set header {corner launch capture endpoints "worst setup" "worst hold" "flop pairs" "worst spread" limit result}
+  lassign [corner_rows [info script] {SS FF} [file rootname $report].log PERIOD] failed rows tagged
+  set header {corner launch capture endpoints "worst setup" "worst hold" "flop pairs" "worst spread" limit aim result}
   set table [print_table $header $rows]
   set ratio_paths 0
+  set notes {}
   foreach row $rows {
+    lassign $row corner launch capture endpoints setup hold pairs spread limit aim
     if {[lindex $row end] eq "MISSED"} {
       set failed [expr {max($failed, 1)}]
     }
-    if {[lindex $row 8] ne "-"} {
-      incr ratio_paths [lindex $row 3]
+    if {$limit ne "-"} {
+      incr ratio_paths $endpoints
     }
+    if {$aim ne "-" && $spread > $aim} {
+      lappend notes "At $corner the $launch to $capture spread of $spread ps is over the aim of $aim ps."
+    }
+  }
+  set period unknown
+  if {[dict exists $tagged PERIOD]} {
+    set period [lindex [dict get $tagged PERIOD] 0 1]
   }
   if {$failed < 2 && $ratio_paths == 0} {
     puts "ERROR: no path crosses between clk_line, clk_half and clk_quarter, so the spread is unjudged"
@@ -25,11 +39,20 @@ if {![info exists env(TIMING_CORNER)]} {
   set title "Clock crossings"
   set handle [open $report w]
   puts $handle "$title\n[string repeat = [string length $title]]\n"
-  puts $handle "Slack and spread are in ps. Spread is the largest difference in clock arrival between a launching and\
-    a capturing clock pin of one timed pair, at the late derate.\n"
+  puts $handle "The crossings are timed with clk_line at $period ps in functional mode.\
+    Slack and spread are in ps. Spread is the largest difference in clock arrival between a launching and\
+    a capturing clock pin of one timed pair, at the late derate. The aim is the spread that the 1.6 GHz\
+    grade's tree is built for, and a spread over it is noted but does not fail the report.\n"
   puts $handle $table
+  if {[llength $notes]} {
+    puts $handle "\n[join $notes "\n"]"
+  }
   close $handle
+  puts "clk_line period $period ps"
   puts $table
+  foreach note $notes {
+    puts "note: $note"
+  }
   puts "written to $report"
   puts [expr {$failed == 0 ? "crossing report: PASS" : "crossing report: FAIL"}]
   exit $failed
@@ -51,6 +74,7 @@ proc pin_has_clock {pin clock} {
 
 set corner $env(TIMING_CORNER)
 load_session $corner
+puts [join [list PERIOD $corner [line_period]] "\t"]
 
 foreach name [concat $ratio_clocks $outside_clocks] {
   if {[get_clocks -quiet $name] eq ""} {
@@ -103,6 +127,7 @@ foreach pair $pairs {
   set flop_pairs 0
   set spread -
   set limit -
+  set aim -
   set result -
   if {$ratio} {
     set spread 0.0
@@ -137,9 +162,12 @@ foreach pair $pairs {
       give_up "$launch to $capture: [dict size $endpoints] ends but no flop pair was read"
     }
     set limit $spread_limit
+    if {$launch eq "clk_half" && $capture eq "clk_line"} {
+      set aim $half_line_aim
+    }
     set result [expr {$spread > $spread_limit ? "MISSED" : "met"}]
     set spread [format %.1f $spread]
   }
   puts [join [list ROW $corner $launch $capture [dict size $endpoints] $worst_setup $worst_hold \
-    $flop_pairs $spread $limit $result] "\t"]
+    $flop_pairs $spread $limit $aim $result] "\t"]
 }

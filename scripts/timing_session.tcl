@@ -17,6 +17,12 @@ proc load_session {corner} {
   global project
   set def_file [setting TIMING_DEF $project/build/nebo_vwr/7_final.def]
   set spef_file [setting TIMING_SPEF_$corner $project/build/signoff/nebo_vwr/parasitics/$corner.spef]
+
+  # Sign-off writes TT.spef beside SS.spef, and a level that names only its
+  # SS and FF parasitics would otherwise be timed at TT on another layout's.
+  if {$corner eq "TT" && [setting TIMING_SPEF_TT ""] eq "" && [setting TIMING_SPEF_SS ""] ne ""} {
+    set spef_file [file join [file dirname [setting TIMING_SPEF_SS ""]] TT.spef]
+  }
   set sdc_file [setting TIMING_SDC $project/constraints/nebo_vwr.sdc]
   set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
   foreach required [list $def_file $spef_file $sdc_file $platform] {
@@ -54,16 +60,18 @@ proc load_session {corner} {
   read_spef $spef_file
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) $corner
-  set ::env(SIGNOFF_ROLE) [expr {$corner eq "FF" ? "fast" : "slow"}]
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   puts "timing session: corner $corner, [file tail $def_file], [file tail $spef_file], [file tail $sdc_file]"
 }
 
-# one session for each corner, because a generated clock's latency mixes corners in a shared one
-proc corner_rows {script corners log} {
+# one session for each corner, because a generated clock's latency mixes corners in a shared one;
+# lines under the tags named beside ROW come back in a dictionary by tag
+proc corner_rows {script corners log {tags {}}} {
   set rows {}
+  set tagged [dict create]
   set failed 0
   file mkdir [file dirname $log]
   set handle [open $log w]
@@ -80,8 +88,14 @@ proc corner_rows {script corners log} {
     }
     set found 0
     foreach line [split $output "\n"] {
-      if {[string match "ROW\t*" $line]} {
-        lappend rows [lrange [split $line "\t"] 1 end]
+      set fields [split $line "\t"]
+      set tag [lindex $fields 0]
+      if {[llength $fields] > 1 && $tag in [concat ROW $tags]} {
+        if {$tag eq "ROW"} {
+          lappend rows [lrange $fields 1 end]
+        } else {
+          dict lappend tagged $tag [lrange $fields 1 end]
+        }
         incr found
       } elseif {[regexp {^(ERROR|Error|Signal \d+ received|child killed)} $line]} {
         puts "$corner: $line"
@@ -95,7 +109,7 @@ proc corner_rows {script corners log} {
   }
   close $handle
   unset ::env(TIMING_CORNER)
-  return [list $failed $rows]
+  return [list $failed $rows $tagged]
 }
 
 proc print_table {header rows} {
@@ -128,6 +142,10 @@ proc print_table {header rows} {
 
 proc picoseconds {value} {
   return [format "%.1f" [expr {$value * [sta::unit_scale time] / 1e-12}]]
+}
+
+proc line_period {} {
+  return [format %.6g [expr {[get_property [get_clocks clk_line] period] * [sta::unit_scale time] / 1e-12}]]
 }
 
 # The arrival of a pin is the latest of all its clocks, so a pin that two
