@@ -33,7 +33,7 @@ early: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/7_final.png
 
 self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test hold-buffers-self-test \
-    equivalence-self-test slot-history-case-self-test
+    equivalence-self-test slot-history-case-self-test unit-area-self-test
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks

@@ -54,6 +54,7 @@ grade-final: grade-source
 GRADE_CHECKS = RESET_FILES="$(GRADE_RTL) $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)" \
     TIMING_SPEF_SS=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef TIMING_SPEF_TT=$(GRADE_SIGNOFF_DIR)/parasitics/TT.spef \
     TIMING_SPEF_FF=$(GRADE_SIGNOFF_DIR)/parasitics/FF.spef
+GRADE_FLOORPLAN = FLOORPLAN_MAX_UTILIZATION=58 FLOORPLAN_OUTLINE_DEF=$(ECO_DIR)/7_final.def
 GRADE_EQUIVALENCE = EQUIVALENCE_RTL="$(GRADE_RTL)" EQUIVALENCE_STAGES=$(GRADE_DIR)/synth/stages
 
 # sign-off of the grade's layout, then the own checks, the views and equivalence on it
@@ -63,7 +64,7 @@ grade-signoff: grade-final
 	    exit $$status
 
 grade-own-checks:
-	$(GRADE_MAKE) -k own-checks $(GRADE_CHECKS)
+	$(GRADE_MAKE) -k own-checks unit-area $(GRADE_CHECKS) $(GRADE_FLOORPLAN) TX_REGISTER_LIMIT_PS=10
 
 grade-views: grade-final
 	$(GRADE_MAKE) views -o $(GRADE_DIR)/$(DESIGN).gds

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_reader import ReadError, flat_cell_counts, kit_lef_files, read_def, read_lef, read_netlist
+from layout_reader import SECTIONS, ReadError, flat_cell_counts, kit_lef_files, open_text, read_def, read_lef, read_netlist
 
 UTILIZATION = 56.0
 ASPECT = 1.4
@@ -83,15 +83,18 @@ def core_box(design, library):
 
 # utilization and outline
 
-def check_outline(report, design, library, netlist, top):
+def check_outline(report, design, library, netlist, top, max_utilization=None):
     core = core_box(design, library)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     counts = flat_cell_counts(read_netlist(netlist), top)
     synthesized = sum(cell_area(library, cell) * number for cell, number in counts.items())
     initial = 100.0 * synthesized / core_area
-    report.check("utilization", abs(initial - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"synthesized {synthesized:.0f} um2 ({sum(counts.values())} cells) over core {core_area:.0f} um2"
-                 f" = {initial:.2f}%, target {UTILIZATION}% +-{UTILIZATION_TOLERANCE}")
+    figures = f"synthesized {synthesized:.0f} um2 ({sum(counts.values())} cells) over core {core_area:.0f} um2 = {initial:.2f}%"
+    if max_utilization is None:
+        report.check("utilization", abs(initial - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{figures}, target {UTILIZATION}% +-{UTILIZATION_TOLERANCE}")
+    else:
+        report.check("utilization", 0 < initial <= max_utilization, f"{figures}, at most {max_utilization}%")
     placed = sum(cell_area(library, c.cell) for c in design.components.values() if not is_filler(library, c.cell))
     report.note(f"placed: {100.0 * placed / core_area:.2f}% ({placed:.0f} um2 of cells, taps and macros,"
                 f" {len(design.components)} components)")
@@ -488,6 +491,142 @@ def check_scan(report, design, library):
                  + f", mixed {mixed[:4] or 'none'}")
 
 
+# outline and pins against a reference layout
+
+def read_outline(path):
+    with open_text(path) as handle:
+        scale = None
+        die = None
+        rows = []
+        pins = {}
+        section = None
+        tokens = []
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if section is None and not tokens and words[0] in SECTIONS - {"PINS"}:
+                section = words[0]
+                continue
+            if section is not None and section != "PINS":
+                if words[0] == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                continue
+            if section is None and words[0] == "PINS":
+                section = "PINS"
+                continue
+            if section == "PINS" and not tokens and words[:2] == ["END", "PINS"]:
+                break
+            for word in words:
+                if word != ";":
+                    tokens.append(word.rstrip(";"))
+                if word.endswith(";"):
+                    if not tokens:
+                        continue
+                    if section == "PINS":
+                        read_pin_shapes(pins, tokens)
+                    elif tokens[0] == "UNITS":
+                        scale = float(tokens[3])
+                    elif tokens[0] == "DIEAREA":
+                        die = tuple(int(round(float(token))) for token in tokens[1:] if token not in ("(", ")"))
+                    elif tokens[0] == "ROW":
+                        rows.append(tuple(tokens[2:13]))
+                    tokens = []
+    if scale is None or die is None or not rows or not pins:
+        raise ReadError(f"{path}: no UNITS, DIEAREA, ROW or PINS")
+    return scale, die, rows, pins
+
+
+def read_pin_shapes(pins, tokens):
+    if tokens[0] != "-":
+        raise ReadError(f"unparsed pin statement {' '.join(tokens[:6])}")
+    direction = ""
+    shapes = []
+    index = 2
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "DIRECTION":
+            direction = tokens[index + 1]
+        elif word == "LAYER":
+            corners = [int(round(float(token))) for token in tokens[index + 2:index + 10] if token not in ("(", ")")]
+            shapes.append((word, tokens[index + 1], *corners))
+        elif word in ("PLACED", "FIXED", "COVER"):
+            shapes.append(("AT", int(round(float(tokens[index + 2]))), int(round(float(tokens[index + 3]))),
+                           tokens[index + 5]))
+        index += 1
+    pins[tokens[1]] = (direction, tuple(shapes))
+
+
+def rows_box(rows, scale, library):
+    boxes = []
+    for site, x, y, orient, _, count_x, _, count_y, _, step_x, step_y in rows:
+        if site not in library.sites:
+            raise ReadError(f"row site {site} is in no LEF that was read")
+        width, height = library.sites[site]
+        boxes.append((float(x) / scale, float(y) / scale,
+                      (float(x) + (int(count_x) - 1) * float(step_x)) / scale + width,
+                      (float(y) + (int(count_y) - 1) * float(step_y)) / scale + height))
+    return tuple(round(value, 4) for value in (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                               max(b[2] for b in boxes), max(b[3] for b in boxes)))
+
+
+def describe_shapes(shapes, scale):
+    parts = []
+    for shape in shapes:
+        if shape[0] == "LAYER":
+            parts.append(shape[1])
+        else:
+            parts.append(f"({shape[1] / scale:.3f} {shape[2] / scale:.3f}) {shape[3]}")
+    return " ".join(parts)
+
+
+def check_reference(report, def_file, reference_file, library):
+    scale, die, rows, pins = read_outline(def_file)
+    reference_scale, reference_die, reference_rows, reference_pins = read_outline(reference_file)
+    report.note(f"reference layout {reference_file}")
+    if scale != reference_scale:
+        raise ReadError(f"{def_file} has {scale:.0f} units per micron, the reference {reference_scale:.0f}")
+
+    microns = " ".join(f"{value / scale:.3f}" for value in die)
+    reference_microns = " ".join(f"{value / scale:.3f}" for value in reference_die)
+    report.check("reference_die", die == reference_die, f"die ({microns}), reference ({reference_microns}) um")
+
+    core = rows_box(rows, scale, library)
+    reference_core = rows_box(reference_rows, scale, library)
+    report.check("reference_core", core == reference_core,
+                 f"core rows' box ({' '.join(f'{value:.3f}' for value in core)}), reference"
+                 f" ({' '.join(f'{value:.3f}' for value in reference_core)}) um, {len(rows)} and"
+                 f" {len(reference_rows)} rows")
+
+    problems = []
+    missing = [name for name in reference_pins if name not in pins]
+    extra = [name for name in pins if name not in reference_pins]
+    if missing:
+        problems.append(f"{len(missing)} missing ({missing[0]})")
+    if extra:
+        problems.append(f"{len(extra)} not in the reference ({extra[0]})")
+    common = [name for name in pins if name in reference_pins]
+    reference_common = [name for name in reference_pins if name in pins]
+    moved = 0
+    for position, (name, reference_name) in enumerate(zip(common, reference_common)):
+        if name != reference_name:
+            problems.append(f"order differs from pin {position} ({name}, reference {reference_name})")
+            break
+    for name in common:
+        if pins[name] != reference_pins[name]:
+            if moved < 3:
+                direction, shapes = pins[name]
+                reference_direction, reference_shapes = reference_pins[name]
+                problems.append(f"{name} {direction} {describe_shapes(shapes, scale)}, reference {reference_direction}"
+                                f" {describe_shapes(reference_shapes, scale)}")
+            moved += 1
+    if moved > 3:
+        problems.append(f"{moved - 3} more pins differ")
+    report.check("reference_pins", not problems,
+                 f"{len(pins)} pins, reference {len(reference_pins)}, same order, direction, layers, shapes and places:"
+                 f" {problems or 'ok'}")
+
+
 # routing layers
 
 def settings_layers(paths):
@@ -566,7 +705,9 @@ def run(arguments):
         candidates = [os.path.join(folder, "synth", f"{arguments.top}.v"), os.path.join(folder, "1_synth.v")]
         netlist = next((path for path in candidates if os.path.isfile(path)), candidates[0])
     print(f"floorplan check of {arguments.def_file} ({design.name}), netlist {netlist}")
-    check_outline(report, design, library, netlist, arguments.top)
+    check_outline(report, design, library, netlist, arguments.top, arguments.max_utilization)
+    if arguments.outline_def:
+        check_reference(report, arguments.def_file, arguments.outline_def, library)
     check_macros(report, design, library)
     check_pins(report, design)
     check_scan(report, design, library)
@@ -576,21 +717,56 @@ def run(arguments):
     return report
 
 
-def self_test():
+def run_case(netlist, options):
     command = [sys.executable, os.path.abspath(__file__), "--def", os.path.join(CASES, "placed.def"),
-               "--netlist", os.path.join(CASES, "synth.v"), "--settings", os.path.join(CASES, "settings.tcl"),
-               "--top", "nebo_vwr"]
+               "--netlist", os.path.join(CASES, netlist), "--settings", os.path.join(CASES, "settings.tcl"),
+               "--top", "nebo_vwr"] + options
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout + result.stderr)
-    failed = set(re.findall(r"^FAIL (\w+):", result.stdout, flags=re.M))
+    lines = {found.group(2): (found.group(1), found.group(3))
+             for found in re.finditer(r"^(ok  |FAIL) (\w+): (.*)$", result.stdout, flags=re.M)}
+    return result.returncode, lines
+
+
+def self_test():
+    problems = []
     expected = {"utilization", "aspect", "macro_count", "macro_orientation", "centre_band", "pin_channels", "halos",
                 "pins_links", "pins_trace", "pins_apb", "pins_test", "pins_clocks", "scan_chains", "scan_clocks",
                 "routing_settings", "routing_wires"}
-    missing = sorted(expected - failed)
-    if result.returncode != 1 or missing:
-        print(f"self-test FAILED: exit {result.returncode}, checks that did not fail: {missing}")
+    status, lines = run_case("synth.v", [])
+    missing = sorted(name for name in expected if lines.get(name, ("ok  ",))[0] != "FAIL")
+    if status != 1 or missing:
+        problems.append(f"bad floorplan: exit {status}, checks that did not fail: {missing}")
+
+    # the grade's rules: a netlist at 60% of the core, and a reference with a
+    # taller die and core, one pin moved and two pins swapped
+    reference = os.path.join(CASES, "reference.def")
+    grade = ["utilization", "reference_die", "reference_core", "reference_pins"]
+    status, lines = run_case("synth_full.v", ["--max-utilization", "58", "--outline-def", reference])
+    missing = [name for name in grade if lines.get(name, ("ok  ",))[0] != "FAIL"]
+    pins = lines.get("reference_pins", ("", ""))[1]
+    if "order differs" not in pins or "rx_data[0]" not in pins:
+        missing.append("reference_pins (order or moved pin not named)")
+    if status != 1 or missing:
+        problems.append(f"grade bounds: exit {status}, checks that did not fail: {missing}")
+
+    # the same rules pass a small netlist and the case's own layout
+    status, lines = run_case("synth.v", ["--max-utilization", "58", "--outline-def", os.path.join(CASES, "placed.def")])
+    wrong = [name for name in grade if lines.get(name, ("FAIL",))[0] != "ok  "]
+    if wrong:
+        problems.append(f"grade bounds on a matching layout: checks that did not pass: {wrong}")
+
+    status, lines = run_case("synth.v", ["--max-utilization", "58", "--outline-def", os.path.join(CASES, "missing.def")])
+    if status != 2:
+        problems.append(f"missing reference layout: exit {status}, want 2")
+
+    if problems:
+        for problem in problems:
+            print(f"self-test FAILED: {problem}")
         return 1
-    print(f"self-test passed: the bad floorplan fails all {len(expected)} checks")
+    print(f"self-test passed: the bad floorplan fails all {len(expected)} checks, the grade's bounds fail"
+          f" {', '.join(grade)} on a 60% netlist and a moved, reordered pin set, pass on a matching layout,"
+          f" and a missing reference stops the check")
     return 0
 
 
@@ -602,6 +778,9 @@ def main():
     parser.add_argument("--top", default="nebo_vwr")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--routed", action="store_true", help="fail unless the DEF holds routed wires")
+    parser.add_argument("--max-utilization", type=float, metavar="PERCENT",
+                        help=f"bound the synthesized utilization from above only, in place of {UTILIZATION}%% +-{UTILIZATION_TOLERANCE}")
+    parser.add_argument("--outline-def", metavar="DEF", help="layout whose die, core rows and pins the DEF must repeat")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:

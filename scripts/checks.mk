@@ -12,7 +12,18 @@ MACRO_MODELS ?= tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
 RESET_FILES ?= rtl/vwr_pkg.sv $(filter-out rtl/vwr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
     $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)
 TIMING_CASE = TIMING_DEF=tests/cases/timing_bad/design.def TIMING_SDC=tests/cases/timing_bad/func.sdc \
-    TIMING_SPEF_SS=tests/cases/timing_bad/design.spef TIMING_SPEF_FF=tests/cases/timing_bad/design.spef
+    TIMING_SPEF_SS=tests/cases/timing_bad/design.spef TIMING_SPEF_TT=tests/cases/timing_bad/design.spef \
+    TIMING_SPEF_FF=tests/cases/timing_bad/design.spef
+TRANSMIT_CASE = TIMING_DEF=tests/cases/timing_transmit/design.def TIMING_SDC=tests/cases/timing_bad/func.sdc \
+    TIMING_SPEF_SS=tests/cases/timing_transmit/design.spef TIMING_SPEF_TT=tests/cases/timing_transmit/design.spef \
+    TIMING_SPEF_FF=tests/cases/timing_transmit/design.spef
+
+# the functional clk_line period in ps (unset for 1.5 GHz), and the largest
+# distance in ps of a transmit port register from the mean clk_line arrival
+# (unset to print it only)
+LINE_PERIOD_PS ?=
+TX_REGISTER_LIMIT_PS ?=
+CLOCK_REFERENCE ?= scripts/release_1.2_arrivals.txt
 
 .PHONY: own-checks own-checks-self-test check-floorplan check-floorplan-routed clock-report crossing-report \
     slvt-share scan-flush reset-xcheck check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
@@ -25,17 +36,25 @@ own-checks-self-test: check-floorplan-self-test timing-reports-self-test slvt-sh
 
 # floorplan and scan targets, on the placed and on the routed layout
 check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)
 
 check-floorplan-routed:
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(ROUTED_DEF) --routed $(addprefix --settings ,$(FLOW_SETTINGS))
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(ROUTED_DEF) --routed $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)
+
+# A grade built on the frozen outline bounds its utilization from above only
+# and keeps the die, core and pins of the release layout named here.
+FLOORPLAN_MAX_UTILIZATION ?=
+FLOORPLAN_OUTLINE_DEF ?=
+floorplan_bound = $(if $(FLOORPLAN_MAX_UTILIZATION), --max-utilization $(FLOORPLAN_MAX_UTILIZATION))
+floorplan_outline = $(if $(FLOORPLAN_OUTLINE_DEF), --outline-def $(FLOORPLAN_OUTLINE_DEF))
 
 # clock trees and crossings, on sign-off's parasitics
 clock-report:
-	TIMING_DEF=$(ROUTED_DEF) TIMING_LOG=$(CHECKS_DIR)/clock_report.log $(timing_run) scripts/clock_report.tcl
+	LINE_PERIOD_PS=$(LINE_PERIOD_PS) TX_REGISTER_LIMIT_PS=$(TX_REGISTER_LIMIT_PS) CLOCK_REFERENCE=$(CLOCK_REFERENCE) \
+	    TIMING_DEF=$(ROUTED_DEF) TIMING_LOG=$(CHECKS_DIR)/clock_report.log $(timing_run) scripts/clock_report.tcl
 
 crossing-report:
-	TIMING_DEF=$(ROUTED_DEF) TIMING_REPORT=$(CHECKS_DIR)/crossing_report.rst \
+	LINE_PERIOD_PS=$(LINE_PERIOD_PS) TIMING_DEF=$(ROUTED_DEF) TIMING_REPORT=$(CHECKS_DIR)/crossing_report.rst \
 	    $(timing_run) scripts/crossing_report.tcl
 
 slvt-share:
@@ -65,6 +84,21 @@ timing-reports-self-test:
 	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the clock report"
 	$(TIMING_CASE) TIMING_REPORT=$(CHECKS_DIR)/crossing_case.rst $(timing_run) scripts/crossing_report.tcl; \
 	    test $$? -eq 1 && echo "self-test passed: the late clock branch fails the crossing report"
+	$(TIMING_CASE) TX_REGISTER_LIMIT_PS=10 TIMING_LOG=$(CHECKS_DIR)/clock_no_transmit.log \
+	    $(timing_run) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_no_transmit.out; \
+	    test $$? -eq 2 && grep -q "ERROR: no tx_data or tx_mark port" $(CHECKS_DIR)/clock_no_transmit.out \
+	    && echo "self-test passed: a transmit limit without transmit ports fails the clock report"
+	$(TRANSMIT_CASE) TX_REGISTER_LIMIT_PS= TIMING_LOG=$(CHECKS_DIR)/clock_transmit.log $(timing_run) scripts/clock_report.tcl; \
+	    test $$? -eq 0 && echo "self-test passed: the transmit case meets the clock report without a transmit limit"
+	$(TRANSMIT_CASE) TX_REGISTER_LIMIT_PS=10 TIMING_LOG=$(CHECKS_DIR)/clock_transmit.log \
+	    $(timing_run) scripts/clock_report.tcl; \
+	    test $$? -eq 1 && echo "self-test passed: a transmit register 17 ps late fails a 10 ps limit"
+	$(TRANSMIT_CASE) CLOCK_REFERENCE=tests/cases/timing_transmit/missing.txt TIMING_LOG=$(CHECKS_DIR)/clock_transmit.log \
+	    $(timing_run) scripts/clock_report.tcl; \
+	    test $$? -eq 2 && echo "self-test passed: a missing reference file fails the clock report"
+	$(TRANSMIT_CASE) TIMING_SPEF_TT=tests/cases/timing_transmit/missing.spef TIMING_LOG=$(CHECKS_DIR)/clock_transmit.log \
+	    $(timing_run) scripts/clock_report.tcl; \
+	    test $$? -eq 2 && echo "self-test passed: missing TT parasitics fail the clock report"
 
 slvt-share-self-test:
 	$(PYTHON_EXE) scripts/slvt_share.py --self-test
@@ -153,3 +187,16 @@ slot-history-case-self-test:
 	$(call case_failed,$(SLOT_CASE_DIR)/early_trim.log)
 	$(call case_failed,$(SLOT_CASE_DIR)/early_trim_own.log)
 	@echo "self-test passed: both builds fail the early trim, and the bench's build fails 255 indexes"
+
+# cell area, cells and registers of a synthesized netlist by unit, against a base netlist
+UNIT_AREA_BASE ?= $(ECO_NETLIST)
+UNIT_AREA_NETLIST ?= $(NETLIST)
+UNIT_AREA_REPORT ?= $(CHECKS_DIR)/unit_area.rst
+
+.PHONY: unit-area unit-area-self-test
+
+unit-area:
+	$(PYTHON_EXE) scripts/unit_area.py $(UNIT_AREA_BASE) $(UNIT_AREA_NETLIST) --report $(UNIT_AREA_REPORT)
+
+unit-area-self-test:
+	$(PYTHON_EXE) scripts/unit_area.py --self-test
