@@ -320,6 +320,123 @@ while {1} {
     incr root_buffers
     estimate_parasitics -placement
 }
+# transmit port registers near the mean clk_line arrival
+# A top times the transmit outputs from the block's mean clk_line arrival, so
+# a late transmit register spends output budget and an early one the top's
+# hold margin. Where the transmit registers of one leaf lie further from the
+# mean than the setting allows, they move behind a buffer of their own, on
+# the leaf's parent net when late and on the leaf itself when early, in the
+# size that brings them nearest the mean. The step is off at zero.
+set transmit_tolerance [flow_setting CTS_TRANSMIT_TOLERANCE 0]
+if {$transmit_tolerance > 0} {
+    set transmit_pins {}
+    foreach port [get_ports {tx_data[*] tx_mark[*]}] {
+        foreach start [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $start is_register_clock]} {
+                lappend transmit_pins [get_full_name $start]
+            }
+        }
+    }
+    set transmit_pins [lsort -unique $transmit_pins]
+    if {[llength $transmit_pins] == 0} {
+        error "cts: no transmit registers found"
+    }
+    proc group_deviation {pins mean} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise] - $mean}]
+        }
+        return [expr {$sum / [llength $pins]}]
+    }
+    set line_mean [register_mean clk_line]
+    set leaf_groups {}
+    foreach pin $transmit_pins {
+        dict lappend leaf_groups [[[$block findITerm $pin] getNet] getName] $pin
+    }
+    # the group behind a new buffer on a source net, in the size nearest the
+    # mean; gives the size and the deviation, or keeps them when asked
+    proc try_source {pins leaf_net source candidates mean keep} {
+        set block [ord::get_db_block]
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            $iterm disconnect
+            $iterm connect $source
+        }
+        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins $pins] \
+            -buffer_name transmit_clock -net_name transmit_clock
+        # the command appends a number to the name
+        set buffer [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+        set best ""
+        foreach cell $candidates {
+            replace_cell [get_cells [$buffer getName]] $cell
+            estimate_parasitics -placement
+            set trial [group_deviation $pins $mean]
+            if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+                set best [list $cell $trial]
+            }
+        }
+        if {$keep} {
+            replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+            estimate_parasitics -placement
+            return $best
+        }
+        set buffer_net [[[$block findITerm [lindex $pins 0]] getNet] getName]
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet $buffer_net]
+        estimate_parasitics -placement
+        return $best
+    }
+    set moved_groups 0
+    dict for {leaf pins} $leaf_groups {
+        set deviation [group_deviation $pins $line_mean]
+        if {abs($deviation) <= $transmit_tolerance} {
+            continue
+        }
+        set leaf_net [$block findNet $leaf]
+        # late registers go up one or two levels beside their leaf, early
+        # ones below it
+        set sources {}
+        if {$deviation > 0} {
+            # up to BUFx8, which the routed stage upsizes where they are still late
+            set candidates {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+            set parent [tree_parent $leaf_net]
+            if {$parent ne "NULL"} {
+                lappend sources $parent
+                set grandparent [tree_parent $parent]
+                if {$grandparent ne "NULL"} {
+                    lappend sources $grandparent
+                }
+            }
+        } else {
+            set candidates {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+            lappend sources $leaf_net
+        }
+        set best ""
+        foreach source $sources {
+            lassign [try_source $pins $leaf_net $source $candidates $line_mean 0] cell trial
+            if {$best eq "" || abs($trial) < abs([lindex $best 2])} {
+                set best [list $source $cell $trial]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 2]) >= abs($deviation)} {
+            puts [format "cts: %d transmit registers of %s stay %.1f ps off the mean" [llength $pins] $leaf $deviation]
+            continue
+        }
+        lassign $best source cell trial
+        try_source $pins $leaf_net $source [list $cell] $line_mean 1
+        puts [format "cts: %d transmit registers of %s from %.1f to %.1f ps off the mean behind %s on %s" \
+            [llength $pins] $leaf $deviation $trial $cell [$source getName]]
+        incr moved_groups
+    }
+    estimate_parasitics -placement
+    puts "cts: [llength $transmit_pins] transmit registers, $moved_groups leaf groups moved"
+}
+
 # clock buffers in the pin channels on the channel's supply straps
 # A pin channel between two slot macros is 7 um of short rows with one or two
 # core M5 straps of each rail, and its rails on M1 and M2 are 18 nm wide. The

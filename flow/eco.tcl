@@ -88,6 +88,77 @@ foreach clock {clk_line clk_half clk_quarter} {
 }
 
 puts "eco: [llength $upsized] clock tree buffers of the latest sinks upsized"
+
+# transmit registers sized to the mean clk_line arrival
+# The clock-tree step places the transmit registers' buffers by estimated
+# wires. On the routed wires the buffer that drives each leaf group of
+# transmit registers takes the size that brings the group nearest the mean
+# clk_line register arrival at the slow corner, where the group lies further
+# from it than the setting allows. A new size keeps the wires valid. The step
+# is off at zero.
+set transmit_tolerance [flow_setting ECO_TRANSMIT_TOLERANCE 0]
+if {$transmit_tolerance > 0} {
+    proc slow_arrival {pin} {
+        return [get_property [get_pins $pin] arrival_max_rise]
+    }
+    set line_sum 0.0
+    set line_count 0
+    foreach pin [all_registers -clock [get_clocks clk_line] -clock_pins] {
+        if {[string match clocks.u_*_flop/* [get_full_name $pin]]} {
+            continue
+        }
+        set line_sum [expr {$line_sum + [get_property $pin arrival_max_rise]}]
+        incr line_count
+    }
+    set line_mean [expr {$line_sum / $line_count}]
+    set transmit_groups {}
+    foreach port [get_ports {tx_data[*] tx_mark[*]}] {
+        foreach start [get_fanin -to $port -startpoints_only -flat] {
+            if {![get_property $start is_register_clock]} {
+                continue
+            }
+            set driver [[[$block findITerm [get_full_name $start]] getNet] getFirstOutput]
+            dict lappend transmit_groups [[$driver getInst] getName] [get_full_name $start]
+        }
+    }
+    set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+        BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    set resized 0
+    dict for {driver pins} $transmit_groups {
+        set pins [lsort -unique $pins]
+        set master [[[$block findInst $driver] getMaster] getName]
+        if {$master ni $sizes} {
+            continue
+        }
+        set deviation 0.0
+        foreach pin $pins {
+            set deviation [expr {$deviation + [slow_arrival $pin] - $line_mean}]
+        }
+        set deviation [expr {$deviation / [llength $pins]}]
+        if {abs($deviation) <= $transmit_tolerance} {
+            continue
+        }
+        set best [list $master $deviation]
+        foreach size $sizes {
+            replace_cell [get_cells $driver] $size
+            set trial 0.0
+            foreach pin $pins {
+                set trial [expr {$trial + [slow_arrival $pin] - $line_mean}]
+            }
+            set trial [expr {$trial / [llength $pins]}]
+            if {abs($trial) < abs([lindex $best 1])} {
+                set best [list $size $trial]
+            }
+        }
+        replace_cell [get_cells $driver] [lindex $best 0]
+        if {[lindex $best 0] ne $master} {
+            incr resized
+            puts [format "eco: transmit group of %d behind %s from %.1f to %.1f ps off the mean, %s to %s" \
+                [llength $pins] $driver $deviation [lindex $best 1] $master [lindex $best 0]]
+        }
+    }
+    puts "eco: [dict size $transmit_groups] transmit register groups, $resized drivers resized"
+}
 repair_design
 repair_timing -setup -setup_margin [flow_setting ECO_SETUP_MARGIN 5]
 

@@ -253,9 +253,9 @@ proc bus_bits {name first last} {
 }
 
 if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
-    # A grade built in another's footprint takes every signal pin from that
-    # footprint's table, because placement by connectivity moves pins with
-    # each new netlist.
+    # A grade built in another's footprint draws every signal pin as that
+    # footprint's table gives it, because placement by connectivity moves
+    # pins with each new netlist.
     set handle [open $::env(PIN_TABLE)]
     set placed 0
     foreach line [split [read $handle] "\n"] {
@@ -265,8 +265,17 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
         if {[llength $line] != 6} {
             error "floorplan: unparsed line in $::env(PIN_TABLE): $line"
         }
-        lassign $line name layer x y width height
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: the netlist has no port $name"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        $bpin setPlacementStatus PLACED
         incr placed
     }
     close $handle

@@ -23,12 +23,20 @@ STAGE_SETTINGS_pdn := $(GRADE_PERIOD)
 # placement
 STAGE_SETTINGS_place := $(GRADE_PERIOD)
 
-# clock tree and its repair
-STAGE_SETTINGS_cts := $(GRADE_PERIOD)
+# clock tree and its repair: the tree built for 30 ps of skew, so that
+# clk_half to clk_line pairs keep to 30 ps of arrival spread, and the transmit
+# registers of a leaf moved behind their own buffer when their mean lies more
+# than 4 ps from the mean clk_line arrival (10 ps is their limit after routing)
+export CTS_MAX_SKEW := 30
+export CTS_TRANSMIT_TOLERANCE := 4
+STAGE_SETTINGS_cts := $(GRADE_PERIOD) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_TRANSMIT_TOLERANCE=$(CTS_TRANSMIT_TOLERANCE)
 
 # global and detailed routing, with repair on the global routes
 STAGE_SETTINGS_route := $(GRADE_PERIOD)
 
-# repair on the routed database, and the final stage
-STAGE_SETTINGS_eco := $(GRADE_PERIOD)
+# repair on the routed database, with the drivers of transmit register
+# groups more than 2 ps from the mean clk_line arrival sized on the routed
+# wires, and the final stage
+export ECO_TRANSMIT_TOLERANCE := 2
+STAGE_SETTINGS_eco := $(GRADE_PERIOD) ECO_TRANSMIT_TOLERANCE=$(ECO_TRANSMIT_TOLERANCE)
 STAGE_SETTINGS_final := $(GRADE_PERIOD)
