@@ -7,7 +7,9 @@ Rows DR-13 to DR-16 come from a second review of the reset and enable rules
 that the first review's fixes introduced. Rows DR-17 and DR-18 are the RTL
 changes made after the RTL freeze. Rows DR-19 to DR-27 come from a review of
 the error summary ECO of release 1.2 (interface chapter and ECO plan) by a
-reviewer who had no part in it. Every fix is in the specification
+reviewer who had no part in it. Rows GR-1 to GR-5 come from a review of the
+plan of the 1.6 GHz grade, which worked release 1.2's layout through at
+0.625 ns. Every fix is in the specification
 or the interface chapter, and a serious row must have its test or run passing
 before sign-off.
 
@@ -281,3 +283,62 @@ before sign-off.
        at an unknown clk_quarter phase).
      - every bench run of the ECO (2,722 reads judged exactly in the release
        run, 4 left open), ``+test=errors,error_bits,clear_race,saturation``
+   * - GR-1
+     - The harness, which times the ports as a top sees them, read +49.5 ps
+       on ``tx_data`` at SS in release 1.1, about +9 ps at 0.625 ns, and a
+       transmit register 10 ps later than the mean would make it negative.
+       The harness created clk_line at 666.667 ps, so it would have passed
+       the grade unseen.
+     - serious
+     - The harness takes the grade's period from ``LINE_PERIOD_PS`` with the
+       locked uncertainty, runs at SS, TT and FF, and fails ``make signoff``
+       on a negative slack. The transmit registers are held within 10 ps of
+       the mean clk_line arrival by the clock-tree step and the routed
+       repair stage (specification, section 1.6 GHz grade).
+     - ``make grade-views-check`` (harness at 625 ps) and the transmit
+       register rows of the grade's clock report at SS, TT and FF, in the
+       release run of release 1.3
+   * - GR-2
+     - The port budgets count from the block's mean clk_line arrival, and
+       two builds of one RTL moved it by 24.4 ps at SS, so a top balanced to
+       release 1.2 that took the grade unchanged could miss transmit setup
+       or receive hold.
+     - moderate
+     - The grade is pin-compatible, not timing-identical: a top is retimed
+       with the grade's views. The grade keeps its mean clk_line arrival
+       within 10 ps of release 1.2's where the tree allows, and the
+       integration notes give both.
+     - the grade's clock report (mean arrival at SS, TT and FF beside
+       release 1.2's, measured on release 1.2's release run), integration
+       notes, section 1.6 GHz grade
+   * - GR-3
+     - With 60 ps of spread a clk_half to clk_line crossing may take 545 ps
+       at 0.625 ns. Release 1.2's worst such pair needed about 570 ps, so a
+       tree that met the 60 ps target with 40 ps of spread there would fail
+       setup.
+     - moderate
+     - The grade's tree is built for 30 ps of skew, so that clk_half to
+       clk_line pairs keep to 30 ps of spread; 60 ps stays the limit and
+       sign-off's setup check the judge.
+     - the grade's crossing report (spread per pair at SS and FF, the 30 ps
+       aim printed beside the limit) and sign-off's ``slack``
+   * - GR-4
+     - The outline is frozen and the floorplan check held 56 +- 1%
+       utilization, which left little cell area for synthesis at a shorter
+       period.
+     - moderate
+     - The grade's synthesized netlist must fit the frozen core at no more
+       than 58%. The floorplan check reads the grade's bounds, with die,
+       core and pins held to release 1.2's final DEF, and the cell area is
+       tabled by unit against release 1.2's netlist.
+     - the grade's floorplan check, ``make unit-area`` and the table in the
+       release run record of release 1.3
+   * - GR-5
+     - The grade's limits once set clk_line's setup uncertainty to 18.75 ps
+       (3% of 625 ps), while the PHY clock's jitter does not shrink with
+       the period.
+     - moderate
+     - The grade keeps 20, 40 and 80 ps of setup uncertainty on clk_line,
+       clk_half and clk_quarter, in the constraints and in the harness.
+     - sign-off's ``slack`` and ``sdc`` checks of the grade with the locked
+       limits, the harness at 625 ps

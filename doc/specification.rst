@@ -655,3 +655,126 @@ were sized up on late paths. The ECO costs 66 um2 of cell area (16,661
 against 16,595 um2), 0.04 mW at TT on the workload, and 0.12 points of SLVT
 share (11.55%). Setup and hold slack stay those of release 1.1's worst paths
 (+45.5 and +8.6 ps).
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade, level ``nebo_vwr_1600``, is release 1.2's function built
+again with clk_line at 1.6 GHz in release 1.2's footprint, so that a board can
+take either grade. It is a full implementation from its own synthesis, not an
+ECO. Its source is a patched copy of the frozen sources, as for the ECO:
+``make grade-source`` copies ``rtl/``, the testbench and the model into
+``build/nebo_vwr_1600/src``, applies ``eco/errors_summary.patch`` and writes
+the copy's ``design.json`` with ``grade/design_json.py``, which sets the
+clk_line period to 0.625 ns and points every path at the grade's copy. The
+testbench, coverage, mutants and the gate-level runs of sign-off therefore run
+at the grade's period on the grade's netlist. The patch also creates
+``tb/nebo_vwr_tb.sv.orig`` in the copy, which nothing reads.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+================ ========== ================ ============ =================================
+Clock            Period     Setup            Hold         Against release 1.2
+                            uncertainty      uncertainty
+================ ========== ================ ============ =================================
+``clk_line``     625 ps     20 ps            8 ps         41.7 ps shorter
+``clk_half``     1250 ps    40 ps            8 ps         83.3 ps shorter
+``clk_quarter``  2500 ps    80 ps            8 ps         166.7 ps shorter
+``clk_trc``      1000 ps    30 ps            8 ps         unchanged
+``pclk``         10 ns      300 ps           8 ps         unchanged
+================ ========== ================ ============ =================================
+
+The setup uncertainties are those of the 1.5 GHz grade, since the PHY
+clock's jitter does not shrink with the period, so clk_line keeps 3.2% of its
+period. Shift mode runs every clock at 100 MHz as before. The constraints
+take the functional clk_line period from ``LINE_PERIOD_PS`` (625 for the
+grade, 666.667 when unset) and derive the rest from it:
+
+======================================= ================ =================
+Budget                                  Release 1.2      1.6 GHz grade
+======================================= ================ =================
+link input, from the mean clk_line      240 ps           240 ps
+arrival
+link output                             265 ps           265 ps
+time left in the block, link input      406.7 ps         365 ps
+(period less budget and uncertainty)
+time left in the block, link output     381.7 ps         340 ps
+trace input and output                  550 and 500 ps   550 and 500 ps
+APB input and output                    4.5 ns           4.5 ns
+scan ports of the clk_line chains       200 ps           187.5 ps
+(30% of the chain's clock)
+scan ports of the clk_half chains       400 ps           375 ps
+scan ports of the clk_quarter chains    800 ps           750 ps
+``line_rst_n`` to its synchronizer      666.7 ps         625 ps
+pclk handshakes to and from clk_line,   666.7, 1333.3,   625, 1250,
+clk_half, clk_quarter                   2666.7 ps        2500 ps
+half-to-line crossing after 20 ps of    587 ps           545 ps
+uncertainty and 60 ps of spread
+======================================= ================ =================
+
+The port budgets are the PHY's, the trace engine's and the APB master's, so
+they stay in absolute time, and every clk_line path gives up 41.7 ps.
+Latency stays 15 or 16 clk_line cycles pins to pins (limit 18), which is
+10.0 ns at 1.6 GHz. Throughput is 16 x 32 bits x 1.6 GHz = 819.2 Gb/s. The
+reset sequence, the APB wait states and the handshakes are counted in cycles,
+and the interface chapter's bounds hold for clk_line at 1.5 GHz or faster.
+The macro power estimates scale with their clocks to 2.56 mW for each
+slot-buffer macro and 0.854 mW for each schedule macro.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 1.2's, unchanged. The outline, the core, the pins and their
+order are release 1.2's: the floorplan stage places every signal pin from
+``grade/pins.txt``, a table that ``grade/pin_table.py`` writes from release
+1.2's final DEF, because pins placed by connectivity moved 1,705 of 1,983
+pins for the grade's netlist. Sign-off's frozen check holds ports, pins, pin
+order and outline to release 1.2's final DEF. The regions, macro places,
+power grid and clock structure (generator at the die centre, SLVT tree,
+trunks on M6 and M7, macro clock taps, clk_quarter root buffers) are those of
+the 1.5 GHz build. The stage scripts are shared, and the grade's settings
+stand by stage in ``grade/settings.mk``:
+
+================= ====================================== ============ ==========
+Stage             Setting                                1.5 GHz      Grade
+================= ====================================== ============ ==========
+every stage       ``LINE_PERIOD_PS``                     666.667      625
+floorplan         ``PIN_TABLE``                          pins placed  release
+                                                         by region    1.2's pins
+clock tree        ``CTS_MAX_SKEW``                       40 ps        30 ps
+clock tree        ``CTS_TRANSMIT_TOLERANCE``             off          4 ps
+routed repair     ``ECO_TRANSMIT_TOLERANCE``             off          2 ps
+================= ====================================== ============ ==========
+
+The outline is fixed, so the grade's utilization follows from its synthesis
+at 0.625 ns. Its synthesized netlist must fit the frozen core at no more than
+58% (release 1.2's netlist gave 56%). The floorplan check reads the grade's
+bounds (``FLOORPLAN_MAX_UTILIZATION`` and ``FLOORPLAN_OUTLINE_DEF``, which
+holds die, core rows and every pin to release 1.2's final DEF), and
+``make unit-area`` tables the grade's cell area by unit against release
+1.2's netlist.
+
+The tree builder's skew target is 30 ps so that clk_half to clk_line pairs
+keep to 30 ps of arrival spread: a half-to-line crossing has 545 ps of path
+and clock offset at 60 ps of spread, and release 1.2's worst such pair
+needed about 570 ps. The 60 ps target stays the limit, and sign-off's setup
+check the judge.
+
+The transmit port registers (528, ``pin_data`` and the mark of each port) are
+held within 10 ps of the mean clk_line register arrival at SS, TT and FF.
+A top times the transmit outputs from that mean, so a late transmit register
+spends output budget and an early one the top's hold margin; at 0.625 ns
+release 1.2's views leave the transmit outputs about 7.5 ps at SS. Two steps
+do it, both off in the 1.5 GHz build. After the tree is built, the transmit
+registers of each leaf whose mean lies more than 4 ps from the mean
+clk_line arrival by the placement estimate move behind a buffer of their
+own: late ones on the leaf's parent or grandparent net (BUFx4 to BUFx8),
+early ones on the leaf (BUFx2 to BUFx6f), in the size that brings them
+nearest the mean. A group that no choice improves stays. The estimate misses
+the routed arrivals by a few ps, so the repair stage on the routed database
+then sizes the driver of every transmit group more than 2 ps from the mean
+(BUFx2 to BUFx16f, SLVT) on the routed wires, where a new size leaves the
+wires valid. The own clock report holds the transmit registers to 10 ps at
+every corner, and the harness times the transmit outputs from the grade's
+views at 0.625 ns.
