@@ -50,11 +50,13 @@ signoff: final views
 	    $(MAKE) grade-signoff || status=1; \
 	    exit $$status
 
-# The landing checks run as two halves side by side (scripts/ci_halves.sh).
-# Core counts are fixed so that both fit on 15 cores: the function run 4 and
-# the flow 8, then after routing the timing run 6 with its routing check's 4,
-# equivalence 4 and the early run 1. The ECO's layout, frozen check and
-# equivalence follow once the floorplan check and the early run are done.
+# The landing checks run as three parts side by side (scripts/ci_halves.sh):
+# the function half, the 1.5 GHz layout half and the 1.6 GHz grade's layout.
+# Core counts are fixed: the function run 4 and each flow 8, then after
+# routing each timing run 6 with its routing check's 4, equivalence 4 and the
+# early run 1, so the machine's 15 cores are oversubscribed while both flows
+# run. The ECO's layout, frozen check and equivalence follow once the
+# floorplan check and the early run are done.
 ci:
 	scripts/ci_halves.sh
 
