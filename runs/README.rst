@@ -16,7 +16,19 @@ release-1.1     whole sign-off   +45.6      0       +8.6         none      0    
 eco-so1         ECO, timing      +20.7      0       +8.6         none      not run     116,542
 eco-so2         ECO, whole       +45.5      0       +8.6         none      0           116,542
 release-1.2     whole, both      +45.5      0       +8.6         none      0           116,542
+grade-so2       grade, whole     +26.3      0       +8.2         none      0           not recorded
+release-1.3     whole, three     +40.2      0       +5.3         none      0           115,933
 =============== ================ ========== ======= ============ ========= =========== ========================
+
+release-1.3, recorded in ``release-1.3.rst``, is the release run of commit
+005076f: SIGNOFF PASS for release 1.1's rebuilt database, for the error
+summary ECO on it (both with the figures of release-1.2) and for the 1.6 GHz
+grade ``nebo_vwr_1600``, whose figures are in its row (slack at 0.625 ns);
+``layout-1600.png`` is the grade's layout and ``crossings-1.6.rst`` its
+crossing report. It took 152 min 11 s from a clean clone. grade-so2 is the
+whole sign-off run of the grade's second trial layout, which failed only the
+frozen check (818 pins 1 nm longer) and the record check (no row for the
+grade yet); ``grade-1.6.rst`` records the grade's trials.
 
 bench-1.2, recorded in ``bench-1.2.rst``, is the testbench of release 1.2 as
 commit 0871d42 holds it: every run of both benches at clk_line periods of

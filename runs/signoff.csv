@@ -30,8 +30,26 @@ nebo_vwr-eco,exceptions,11
 nebo_vwr-eco,hold_slack_ns,0.008577
 nebo_vwr-eco,max_delays_ns,15.6667
 nebo_vwr-eco,period_ns,0.666667
-nebo_vwr-eco,power_mw,288.187
+nebo_vwr-eco,power_mw,288.215
 nebo_vwr-eco,setup_slack_ns,0.045511
 nebo_vwr-eco,synth_cells,95024
 nebo_vwr-eco,timed_endpoints,85848
 nebo_vwr-eco,wire_length_um,1.32371e+06
+nebo_vwr_1600,bench_relay_latency_cycles,16
+nebo_vwr_1600,bench_slots_per_cycle,0.9961
+nebo_vwr_1600,bench_throughput_gbps,819.2
+nebo_vwr_1600,bench_window_end_ns,290843
+nebo_vwr_1600,bench_window_start_ns,290203
+nebo_vwr_1600,cell_area_um2,16775.6
+nebo_vwr_1600,core_area_um2,50726.4
+nebo_vwr_1600,die_area_um2,52718.6
+nebo_vwr_1600,excepted_endpoints,368
+nebo_vwr_1600,exceptions,11
+nebo_vwr_1600,hold_slack_ns,0.005317
+nebo_vwr_1600,max_delays_ns,15.375
+nebo_vwr_1600,period_ns,0.625
+nebo_vwr_1600,power_mw,307.547
+nebo_vwr_1600,setup_slack_ns,0.040233
+nebo_vwr_1600,synth_cells,95007
+nebo_vwr_1600,timed_endpoints,85848
+nebo_vwr_1600,wire_length_um,1.33118e+06
