@@ -2,7 +2,8 @@ Integration
 ===========
 
 Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
-in ASAP7 (release 1.1). Its signal pins stand on the four edges as the
+in ASAP7 (release 1.1), in two speed grades of one footprint: clk_line at
+1.5 GHz (release 1.2) and at 1.6 GHz (the 1.6 GHz grade of release 1.3). Its signal pins stand on the four edges as the
 floorplan of the specification places them, on M4 to M7, and its supply
 pins are the M9 stripes of its power grid. The chip around it supplies three
 clocks, three resets and the two mode pins, and clocks its own registers on
@@ -28,6 +29,64 @@ clk_line sinks on an ungated leaf, which the clock figures below include.
 
 ``ID`` reads the same in both releases, so software cannot tell them apart by
 register. In release 1.1 both ERRORS bits read 0 even when errors are counted.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade, ``nebo_vwr_1600``, is release 1.2's function with
+clk_line at 1.6 GHz (clk_half 800 MHz and clk_quarter 400 MHz inside the
+block), built from its own synthesis in release 1.2's footprint
+(specification, section 1.6 GHz grade). clk_trc, pclk and shift mode stay as
+they are. Its outline, its pins and their order are release 1.2's, checked by
+sign-off's frozen check against release 1.2's final DEF, so one footprint
+takes either grade. The grade's LEF equals release 1.2's byte for byte (run
+release-1.3).
+
+The grade is pin-compatible, not timing-identical. A top picks a grade by
+taking that grade's views and is then retimed with them: ``make
+grade-views`` writes the grade's views into ``build/nebo_vwr_1600/views``,
+with the same files as below (the figures in the sections below are release 1.1's) (GDS, LEF, Liberty and arrival files at SS, TT
+and FF, netlists, SPEF, SDC of both modes), and the top's clk_line must be
+constrained at 625 ps with the same 20 ps of setup uncertainty. Liberty,
+arrival files, SPEF, netlist and GDS differ between the grades; the
+interface, the register map, the reset sequence and the APB wait states
+counted in cycles do not. ``ID`` reads the same in both grades, so software
+cannot tell them apart by register, and a board must know which part it
+carries.
+
+Mean clk_line register arrival from the pin, in ps, late derate, with
+sign-off's parasitics (own clock report; release 1.2 measured on its release
+run):
+
+======= ============ ============= ===========
+Corner  Release 1.2  1.6 GHz grade Difference
+======= ============ ============= ===========
+SS      335.3        330.9         -4.4
+TT      256.6        254.2         -2.4
+FF      214.5        213.3         -1.2
+======= ============ ============= ===========
+
+The grade's mean lies within 10 ps of release 1.2's at every corner, but a
+top must still be timed with the grade's views. The transmit port registers
+lie within 7.2 ps of the mean at every corner (limit 10 ps), and the
+arrival files of the grade's Liberty views give its own reference registers.
+Port timing through the grade's views at 625 ps, worst setup and hold slack
+in ps (run release-1.3):
+
+=============== ============== ============= =============
+Ports           SS             TT            FF
+=============== ============== ============= =============
+link receive    96.7, 45.9     187.6, 22.4   234.3, 5.2
+link transmit   42.0, 71.2     138.3, 48.4   185.0, 29.8
+trace in        164.3, 46.9    254.4, 23.7   300.8, 11.7
+trace out       78.2, 118.7    213.2, 74.4   287.7, 46.8
+APB in          4743.8, 80.5   4901.8, 49.3  4988.1, 32.5
+APB out         4881.0, 137.3  4995.6, 88.7  5059.4, 60.6
+=============== ============== ============= =============
+
+The grade's sign-off (run release-1.3) gave 307.5 mW at TT on the workload
+at 1.6 GHz, static IR drop of 1.21% on VDD and 1.63% on VSS, and the same
+die of 270.81 x 194.67 um.
 
 Views
 -----

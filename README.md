@@ -11,7 +11,27 @@ flat level, `nebo_vwr`, with 48 SRAM macros.
 
 ![Routed layout of release 1.2, signal layers M1 to M7](runs/layout.png)
 
-**Release 1.2, commit 6cf2a72: signed off.** Release 1.2 is release 1.1 with
+![Routed layout of the 1.6 GHz grade of release 1.3, signal layers M1 to M7](runs/layout-1600.png)
+
+**Release 1.3, commit 005076f: signed off.** Release 1.3 adds the 1.6 GHz
+grade, `nebo_vwr_1600`: release 1.2's function built again from its own
+synthesis with clk_line at 1.6 GHz (0.625 ns) in release 1.2's outline,
+pins and pin order, so that a board can take either grade (specification,
+section 1.6 GHz grade; `grade/`). Release 1.1 and 1.2 are unchanged: `make`
+rebuilds all ten of their DEFs byte for byte. The release run
+(`runs/release-1.3.rst`) is `make signoff` from a clean checkout of that
+commit: release 1.1's database, the error summary ECO on it, and the grade,
+each to GDS with its views, whole sign-off run, own checks, views check and
+equivalence check. Sign-off printed **SIGNOFF PASS** for all three:
+`nebo_vwr` (27 checks passed), `nebo_vwr-eco` (28, frozen included) and
+`nebo_vwr_1600` (28, frozen against release 1.2's final DEF included);
+lock, antenna, rebuilt, levels, faults and record were not applicable, and
+frozen for `nebo_vwr`. Every own check, the views checks and the
+equivalence checks passed, and make ended with status 0 after 152 min. The
+grade's trials are in `runs/grade-1.6.rst`. Later commits touch documents
+and run records only.
+
+Release 1.2 (commit 6cf2a72) is release 1.1 with
 one functional ECO: ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 report
 non-zero error counters (interface chapter, section Error summary). The ECO
 is a script on release 1.1's routed database (`eco/`, specification section
@@ -40,47 +60,51 @@ constraints, flow and ECO scripts are those of 6cf2a72, and `make` rebuilds
 every DEF of release 1.2 byte for byte. Sign-off's function checks (bench,
 coverage, mutants, gatesim, rtl) passed for both configurations (the base
 bench on d9d5b2c, whose base bench 0871d42 keeps, and the ECO bench on
-0871d42).
-Later commits touch documents and run records only.
+0871d42). Release 1.3 judges the grade with this testbench unchanged.
 
-Release 1.1 (commit bd5ccc5, `runs/release-1.1.rst`) and release 1.0
-(commit 8cde298, `runs/release-1.0.rst`) were signed off before it.
+Release 1.2 (`runs/release-1.2.rst`), release 1.1 (commit bd5ccc5,
+`runs/release-1.1.rst`) and release 1.0 (commit 8cde298,
+`runs/release-1.0.rst`) were signed off before it.
 
 ## Targets and results
 
-Figures from the release run of commit 6cf2a72, on the ECO's layout unless
-marked; the function rows come from the runs of the testbench of commit
-0871d42 (fn-base and fn-eco2 in `runs/bench-1.2.rst`). The block is one level, so these flat timing figures are the
-sign-off timing itself.
+Figures of release 1.2 from its release run (commit 6cf2a72), on the ECO's
+layout unless marked, with the function rows from the runs of the testbench
+of commit 0871d42 (fn-base and fn-eco2 in `runs/bench-1.2.rst`); the
+release run of release 1.3 gave the same figures for release 1.1's database
+and the ECO. Figures of the 1.6 GHz grade from the release run of release
+1.3 (commit 005076f), at clk_line 0.625 ns. The block is one level, so these
+flat timing figures are the sign-off timing itself.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 768 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle); 819.2 Gb/s with clk_line at 0.625 ns | sign-off bench, `+test=workload`, fn-base and fn-eco2; `make bench-periods` |
-| Relay latency | at most 18 clk_line cycles | 16 | sign-off bench, `+test=latency`, fn-base and fn-eco2 |
-| ERRORS bits | as the interface chapter gives them | 2,797 reads judged exactly against the counters, 5 left open where the chapter leaves the outcome open (2,790 and 11 with clk_line at 0.625 ns) | ECO bench, every run, fn-eco2 and `make bench-periods` |
-| Setup at SS, both modes, 5% OCV | no negative slack | +45.5 ps (42 of 42 slack items) | release-1.2 |
-| Hold at every corner | no negative slack | +8.6 ps | release-1.2 |
-| Router violations, opens, shorts | none | 0 | release-1.2, routing |
-| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | release-1.2 |
-| DRC | no rule that stock blocks keep | none (112 of 560 windows; seeds 2 to 5 also none, 305 windows in all) | release-1.2 |
-| Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | release-1.2 |
-| Power | none set | 288.2 mW at TT on the workload | release-1.2 |
-| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | release-1.2 |
-| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | all kept; two clock sinks added, listed | release-1.2, frozen |
-| ECO cells added | at most 1,220 (twice the estimate of 610) | 663 | release-1.2, goals |
-| ECO cells moved | 0 | 0 (none removed or resized; 2,374 nets rerouted) | release-1.2, goals |
-| Equivalence, netlist and RTL | equal | equal (sign-off's equiv and rtl, and the equivalence check) | release-1.2 |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%); release 1.1's RTL 27 of 30, 17 of 20 | fn-eco2; fn-base |
-| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches; release 1.1's RTL 99.66%, 98.28% | fn-eco2; fn-base |
-| Gate-level simulation | every run on both netlists | 24 of 24 items, both configurations | fn-base, fn-eco2 |
-| Bench at another clk_line period | every run passes | 12 of 12 runs of each bench at 0.625 ns and at 0.666667 ns | `make bench-periods`, `runs/bench-1.2.rst` |
-| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | own clock report, release-1.2 |
-| Skew per domain, SS and FF | 60 ps | at most 36.0 ps | own clock report, release-1.2 |
-| Arrival spread at ratio crossings, SS and FF | 60 ps | at most 39.5 ps (`runs/crossings-1.2.rst`) | own crossing report, release-1.2 |
-| SLVT share | at most 28% | 11.55% of standard cells | own check, release-1.2 |
-| Utilization, outline | 56%, 1.4:1 | core 266.49 x 190.35 um (1.4000:1) | floorplan check, release-1.2 |
-| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | own scan flush, release-1.2 |
-| Hold buffers | counted by class | 8,293 of 116,542 placed cells | own hold count, release-1.2 |
+| Target | Limit (1.5 GHz / 1.6 GHz) | Release 1.2 (1.5 GHz) | 1.6 GHz grade | Source |
+|---|---|---|---|---|
+| Throughput | 768 / 819.2 Gb/s | 768 Gb/s (0.9961 slots per port per clk_half cycle) | 819.2 Gb/s (0.9961) | sign-off bench, `+test=workload`: fn-eco2; release-1.3 |
+| Relay latency | at most 18 clk_line cycles | 16 | 16 | sign-off bench, `+test=latency`: fn-eco2; release-1.3 |
+| ERRORS bits | as the interface chapter gives them | 2,797 reads judged exactly, 5 left open where the chapter leaves the outcome open | bench passed 17 of 17 items at 0.625 ns (2,790 and 11 in `make bench-periods` at 0.625 ns) | ECO bench: fn-eco2; release-1.3 |
+| Setup at SS, both modes, 5% OCV | no negative slack | +45.5 ps (42 of 42 slack items) | +40.2 ps (42 of 42) | release-1.2; release-1.3 |
+| Hold at every corner | no negative slack | +8.6 ps | +5.3 ps (a scan link at FF) | release-1.2; release-1.3 |
+| Router violations, opens, shorts | none | 0 | 0 | routing: release-1.2; release-1.3 |
+| LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | none, 7 of 7 items | release-1.2; release-1.3 |
+| DRC | no rule that stock blocks keep | none (release draw and seeds 2 to 5, 305 of 560 windows) | none (release draw and seeds 2 to 5, 309 of 560 windows) | release-1.2; release-1.3 |
+| Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | 1.21% VDD, 1.63% VSS | release-1.2; release-1.3 |
+| Power | none set | 288.2 mW at TT on the workload | 307.5 mW at TT on the workload | release-1.2; release-1.3 |
+| Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | 52,719 um2, the same outline | release-1.2; release-1.3 |
+| Frozen | 1.2: against release 1.1 (ports, pins, pin order, outline, clock tree, placement); grade: against release 1.2 (ports, pins, pin order, outline) | all kept; two clock sinks added, listed | all kept, 0 changes; LEF equal to release 1.2's byte for byte | frozen: release-1.2; release-1.3 |
+| ECO cells added / moved | at most 1,220 / 0 | 663 / 0 (2,374 nets rerouted) | not an ECO | release-1.2, goals |
+| Equivalence, netlist and RTL | equal | equal (sign-off's equiv and rtl, and the equivalence check) | equal (the same three) | release-1.2; release-1.3 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 control (85%) | 28 of 30, 17 of 20 control (one proved equivalent) | fn-eco2; release-1.3 |
+| Coverage | 90% lines and branches | 99.66% lines, 98.30% branches | 99.66%, 98.30% | fn-eco2; release-1.3 |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | 24 of 24 items, at 0.625 ns | fn-eco2; release-1.3 |
+| Insertion delay, clk_line / divided, SS | 380 / 450 ps | 352.1 / 353.6 and 352.8 ps | 347.9 / 356.8 and 352.4 ps | own clock report: release-1.2; release-1.3 |
+| Skew per domain, SS and FF | 60 ps | at most 36.0 ps | at most 42.7 ps | own clock report |
+| Arrival spread at ratio crossings, SS and FF | 60 ps; grade aims at 30 ps on clk_half to clk_line | at most 39.5 ps (`runs/crossings-1.2.rst`) | at most 29.5 ps on clk_half to clk_line, 27.0 ps elsewhere (`runs/crossings-1.6.rst`) | own crossing report |
+| Mean clk_line arrival against release 1.2 | grade: within 10 ps where the tree allows | 335.3, 256.6, 214.5 ps at SS, TT, FF | 330.9, 254.2, 213.3 ps (-4.4, -2.4, -1.2) | own clock report |
+| Transmit registers against the mean clk_line arrival | grade: 10 ps at SS, TT and FF | not held | -3.8 to +7.2 ps (SS), within 7.2 ps at every corner | own clock report, release-1.3 |
+| Port timing through the views (harness) | no negative slack, at each grade's period | transmit outputs +49.5 ps at SS (release-1.1 views) | transmit outputs +42.0 ps at SS, every port met at SS, TT, FF | views check |
+| SLVT share | at most 28% | 11.55% of standard cells | 10.74% | own check |
+| Utilization, outline | 56%, 1.4:1 / grade at most 58% of the frozen core | core 266.49 x 190.35 um (1.4000:1) | synthesized 56.07% of the same core; die, core and pins equal release 1.2's | floorplan check |
+| Scan | 32 chains, flushed | 32 chains of 44 to 768 flops, 0 mismatches | the same | own scan flush |
+| Hold buffers | counted by class | 8,293 of 116,542 placed cells | 7,472 of 115,933 | own hold count |
 
 ## Closed and open
 
@@ -102,9 +126,28 @@ slot history question (the scoreboard's 16 by 256 array is not hit by the
 simulator's queue fault, which needs a dimension that is not a power of
 two; a case and a run-time guard stand for it), and the error summary
 bench's reset, `presetn` and half-counter boundary tests (`runs/bench-1.2.rst`).
+The 1.6 GHz grade of release 1.3: its review (rows GR-1 to GR-5, each with
+its check), the period as a parameter of the constraints, flow settings,
+harness and own checks, the grade's settings by stage (`grade/settings.mk`),
+the pin table from release 1.2's final DEF, the transmit register steps in
+the clock-tree and routed repair stages, its sign-off configuration with the
+locked limits and the frozen table, its views, its own checks, its landing
+checks in CI, and its specification section and integration notes.
 `signoff/pending` is empty.
 
-Open, with their figures from release-1.2 (none is a sign-off item):
+Open (none is a sign-off item), with figures from release-1.2 unless marked:
+
+- The grade's hold slack is 5.3 ps at FF on a scan link (release-1.3),
+  against 8.6 ps in release 1.2. Its worst VSS drop was 2.12% on the trial
+  layout of run grade-so2, at a macro clock buffer in a north pin channel
+  (1.63% on the release layout): the channel step moves clock buffers to the
+  VDD strap only.
+- The grade's macros lead their registers by -0.1 to 45.4 ps (clk_half) and
+  19.2 to 35.6 ps (clk_quarter) at SS (release-1.3).
+- The patch `eco/errors_summary.patch` creates `tb/nebo_vwr_tb.sv.orig` in
+  the patched copies of the ECO and the grade; nothing reads it, and the
+  patch is locked as it stands until its next change removes the hunk.
+- The grade's DRC draws cover 309 of 560 windows (release-1.3).
 
 - The macros lead their clock's registers by -9.1 to 26.1 ps (clk_half) and
   9.3 to 32.3 ps (clk_quarter) at SS rather than about 30 ps each; 1,878 hold
@@ -124,7 +167,8 @@ Open, with their figures from release-1.2 (none is a sign-off item):
   says why), so its frozen table lists them under `except`.
 - The clean checkout of the release run stood outside the workspace, so
   sign-off's lock check was not applicable there; it passed in the project's
-  own checkout (eco-so2).
+  own checkout (eco-so2 for the ECO, and the lock items of the grade's
+  configuration).
 
 ## RTL freeze
 
@@ -154,6 +198,7 @@ netlist has 94,610 cells by sign-off's count.
 | `doc/` | the specification, the interface chapter, integration notes and the design review |
 | `harness/` | the top-level harness that times the block from its views |
 | `eco/` | the error summary ECO of release 1.2: the RTL, model and testbench patch, the added logic and its budget, and the ECO's layout stages and make include |
+| `grade/` | the 1.6 GHz grade: its settings by stage, its make include, the generator of its `design.json` and the pin table written from release 1.2's final DEF, with its generator |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building
@@ -165,10 +210,13 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves that run side by side. The function half runs the testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case, every bench run at 0.625 ns, and the ECO's testbench on the patched RTL, through sign-off and at 0.625 ns. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and the error summary ECO through its routed database with its frozen check and equivalence check, and last the own clock and crossing reports on those parasitics |
+| `make ci` | the test command, in three parts that run side by side. The function half runs the testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case, every bench run at 0.625 ns, and the ECO's testbench on the patched RTL, through sign-off and at 0.625 ns. The layout half runs the flow at full size through detailed routing and the ECO stage, then sign-off's timing, routing and parasitics checks on that design beside the floorplan check, the equivalence check and the early sign-off run, and the error summary ECO through its routed database with its frozen check and equivalence check, and last the own clock and crossing reports on those parasitics. The grade's part runs the 1.6 GHz grade's flow at full size through detailed routing and the routed repair, the early sign-off run on its placement, its equivalence check, and sign-off's timing, routing and parasitics checks on that design |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/`; the ECO stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
 | `make views` | the hand-off views of the final database in `build/nebo_vwr/views/` (see `doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist; then the same for the error summary ECO on that database (`make eco-signoff`) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist; then the same for the error summary ECO on that database (`make eco-signoff`) and for the 1.6 GHz grade (`make grade-signoff`) |
+| `make grade-final` | the 1.6 GHz grade in `build/nebo_vwr_1600/`: the patched copy of the sources with the grade's `design.json` (`grade-source`), then the flow's stages with `grade/settings.mk`; `grade-views`, `grade-own-checks`, `grade-equivalence` and `grade-picture` follow the base targets |
+| `make grade-signoff` | the grade's whole sign-off run (`signoff/nebo_vwr_1600.toml`) with `--record`, its own checks with the grade's bounds, its views check at 0.625 ns and its equivalence check |
+| `make unit-area` | cell area by unit of a synthesized netlist against release 1.2's |
 | `make eco-final` | the error summary ECO in `build/nebo_vwr_eco/`: the patched copy of the sources (`eco-source`), its synthesis as sign-off's reference (`eco-synth`), the added logic alone (`eco-logic`), and the stages `eco_1_logic`, `eco_2_route` and the final GDS on release 1.1's `6_eco` database |
 | `make eco-signoff` | the ECO's whole sign-off run (`signoff/nebo_vwr_eco.toml`) with `--record`, its own checks, views check and equivalence check |
 | `make own-checks` | clock insertion and skew, the crossing report, SLVT share, scan flush, the reset check, the floorplan check and the hold buffer count on the routed design |
@@ -178,9 +226,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make bench-periods` | every bench run of `BENCH_DESIGN` (`design.json`) at clk_line period `BENCH_PERIOD` (0.625 ns), checked for BENCH PASS and the throughput figure |
 | `make slot-history-case` | the scoreboard's slot history pattern, built as sign-off builds the bench and in the own checks' simulator |
 
-`make ci` (`scripts/ci_halves.sh`) starts `make ci-function` and `make -j2 ci-layout` together, each into
-its own log under `build/ci/`, and prints each log when its half ends, followed
-by the wall time of both halves. The run fails when either half does. Stage
+`make ci` (`scripts/ci_halves.sh`) starts `make ci-function`, `make -j2 ci-layout` and
+`make -j2 ci-grade-layout` together, each into its own log under `build/ci/`, and
+prints each log when its part ends, followed by the wall time of each part. The run
+fails when any part does. Stage
 times are given in `runs/README.rst`.
 
 `build/` is best made a link to a scratch folder before the first build.
