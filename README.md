@@ -28,8 +28,8 @@ equivalence check. Sign-off printed **SIGNOFF PASS** for all three:
 lock, antenna, rebuilt, levels, faults and record were not applicable, and
 frozen for `nebo_vwr`. Every own check, the views checks and the
 equivalence checks passed, and make ended with status 0 after 152 min. The
-grade's trials are in `runs/grade-1.6.rst`. Later commits touch documents
-and run records only.
+grade's trials are in `runs/grade-1.6.rst`. Later commits touch documents,
+run records and a comment in the Makefile only.
 
 Release 1.2 (commit 6cf2a72) is release 1.1 with
 one functional ECO: ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 report
