@@ -11,6 +11,11 @@ database with the same (release 1.2); and the 1.6 GHz grade,
 (``make grade-signoff``). Every sign-off run was at ``-j 8`` with
 ``--record``; the figures are in ``signoff.csv``.
 
+A dry run of ``.ci/run`` from a clean clone of b1b31f1 (005076f with a
+comment of the Makefile changed) with an empty HOME passed in 33 min 56 s:
+function half 20 min 16 s, 1.5 GHz layout half 32 min 54 s, grade part
+33 min 56 s.
+
 Release 1.3 is release 1.2 with the 1.6 GHz grade beside it (specification,
 section 1.6 GHz grade; trials in ``grade-1.6.rst``).
 
