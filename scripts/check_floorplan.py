@@ -37,7 +37,11 @@ SIGNAL_LAYERS = ("M1", "M7")
 CLOCK_PORTS = ("clk_line", "clk_trc", "pclk")
 APB_PORTS = ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr", "pclk", "presetn")
 TEST_PORTS = ("test_mode", "scan_en", "scan_in", "scan_out")
+SPARE_NAME = re.compile(r"(spare_[gc]\d{2,3})_\w+$")
+SPARE_TIED_PINS = ("CLK", "SI", "SE")
+TIE_CELL = re.compile(r"TIE(LO|HI)")
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "floorplan_bad")
+SPARE_CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "spare")
 
 
 class Report:
@@ -434,9 +438,30 @@ class Connectivity:
         return roots
 
 
+def tied_spares(wiring, scan_flops):
+    spares = set()
+    for name in scan_flops:
+        found = SPARE_NAME.match(name)
+        if not found:
+            continue
+        tie = found.group(1) + "_tie"
+        if tie not in wiring.design.components or not TIE_CELL.match(wiring.design.components[tie].cell):
+            continue
+        outputs = wiring.outputs(tie)
+        tie_net = wiring.pin_net.get((tie, outputs[0])) if outputs else None
+        if tie_net and all(wiring.pin_net.get((name, pin)) == tie_net for pin in SPARE_TIED_PINS):
+            spares.add(name)
+    return spares
+
+
 def check_scan(report, design, library):
     wiring = Connectivity(design, library)
     scan_flops = {name for name, c in design.components.items() if "SI" in library.macro(c.cell).pins}
+
+    # Spare flops are tied to their own group's tie cell and stay off the
+    # chains until a metal change stitches one in.
+    spares = tied_spares(wiring, scan_flops)
+    scan_flops -= spares
     chains = []
     problems = []
     for index in range(SCAN_CHAINS):
@@ -468,11 +493,14 @@ def check_scan(report, design, library):
                 break
         chains.append(chain)
     stitched = {flop for chain in chains for flop in chain}
+    for index, chain in enumerate(chains):
+        problems += [f"spare flop {flop} on chain {index}" for flop in chain if SPARE_NAME.match(flop)]
     loose = sorted(scan_flops - stitched)
     lengths = [len(chain) for chain in chains]
     report.check("scan_chains", not problems and not loose and all(lengths),
                  f"{SCAN_CHAINS} chains, {len(stitched)} of {len(scan_flops)} scan flops stitched, lengths"
-                 f" {min(lengths)} to {max(lengths)}, problems {problems[:3] or 'none'}, loose {loose[:3] or 'none'}")
+                 f" {min(lengths)} to {max(lengths)}, problems {problems[:3] or 'none'}, loose {loose[:3] or 'none'},"
+                 f" {len(spares)} tied spare flops set aside")
     report.note("chain lengths: " + " ".join(str(length) for length in lengths))
 
     memo = {}
@@ -717,8 +745,8 @@ def run(arguments):
     return report
 
 
-def run_case(netlist, options):
-    command = [sys.executable, os.path.abspath(__file__), "--def", os.path.join(CASES, "placed.def"),
+def run_case(netlist, options, def_file=os.path.join(CASES, "placed.def")):
+    command = [sys.executable, os.path.abspath(__file__), "--def", def_file,
                "--netlist", os.path.join(CASES, netlist), "--settings", os.path.join(CASES, "settings.tcl"),
                "--top", "nebo_vwr"] + options
     result = subprocess.run(command, capture_output=True, text=True)
@@ -760,13 +788,28 @@ def self_test():
     if status != 2:
         problems.append(f"missing reference layout: exit {status}, want 2")
 
+    # tied spare flops beside 32 chains of one flop each
+    status, lines = run_case("synth.v", [], os.path.join(SPARE_CASES, "scan_good.def"))
+    verdict, detail = lines.get("scan_chains", ("FAIL", ""))
+    if verdict != "ok  " or "3 tied spare flops set aside" not in detail:
+        problems.append(f"tied spare flops: scan_chains {verdict.strip()}, {detail}")
+    status, lines = run_case("synth.v", [], os.path.join(SPARE_CASES, "scan_loose.def"))
+    verdict, detail = lines.get("scan_chains", ("ok  ", ""))
+    if verdict != "FAIL" or "spare_g01_flop1" not in detail or "spare_g02_flop0" not in detail:
+        problems.append(f"spare flops off their tie net or tie cell: scan_chains {verdict.strip()}, {detail}")
+    status, lines = run_case("synth.v", [], os.path.join(SPARE_CASES, "scan_chained.def"))
+    verdict, detail = lines.get("scan_chains", ("ok  ", ""))
+    if verdict != "FAIL" or "spare flop spare_g01_flop0 on chain 5" not in detail:
+        problems.append(f"spare flop on a chain: scan_chains {verdict.strip()}, {detail}")
+
     if problems:
         for problem in problems:
             print(f"self-test FAILED: {problem}")
         return 1
     print(f"self-test passed: the bad floorplan fails all {len(expected)} checks, the grade's bounds fail"
           f" {', '.join(grade)} on a 60% netlist and a moved, reordered pin set, pass on a matching layout,"
-          f" and a missing reference stops the check")
+          f" and a missing reference stops the check; tied spare flops are set aside, and a spare flop off its"
+          f" tie net, behind a buffer for a tie cell or on a chain fails scan_chains")
     return 0
 
 

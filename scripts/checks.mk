@@ -36,10 +36,15 @@ own-checks-self-test: check-floorplan-self-test timing-reports-self-test slvt-sh
 
 # floorplan and scan targets, on the placed and on the routed layout
 check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)$(floorplan_netlist)
 
 check-floorplan-routed:
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(ROUTED_DEF) --routed $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(ROUTED_DEF) --routed $(addprefix --settings ,$(FLOW_SETTINGS))$(floorplan_bound)$(floorplan_outline)$(floorplan_netlist)
+
+# a layout built without its own synthesis names the netlist that its
+# utilization is taken from
+FLOORPLAN_NETLIST ?=
+floorplan_netlist = $(if $(FLOORPLAN_NETLIST), --netlist $(FLOORPLAN_NETLIST))
 
 # A grade built on the frozen outline bounds its utilization from above only
 # and keeps the die, core and pins of the release layout named here.
@@ -200,3 +205,40 @@ unit-area:
 
 unit-area-self-test:
 	$(PYTHON_EXE) scripts/unit_area.py --self-test
+
+# spare groups of a final layout against the list that the spare stage wrote
+SPARE_DEF ?= $(ROUTED_DEF)
+SPARE_GROUPS ?= $(BUILD_DIR)/spare_groups.txt
+
+.PHONY: spare-report spare-report-self-test
+
+spare-report:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/spare_report.py --def $(SPARE_DEF) --groups $(SPARE_GROUPS) \
+	    | tee $(CHECKS_DIR)/spare_report.txt
+
+spare-report-self-test:
+	$(PYTHON_EXE) scripts/spare_report.py --self-test
+
+# endpoint slack of a new layout against a base layout, setup at SS and hold at FF in both modes,
+# with the rerouted nets on every path that lost more than SLACK_LOSS_PS
+SLACK_BASE_DEF ?= build/nebo_vwr_eco/7_final.def
+SLACK_BASE_PARASITICS ?= build/signoff/nebo_vwr-eco/parasitics
+SLACK_BASE_SPEF_SS ?= $(SLACK_BASE_PARASITICS)/SS.spef
+SLACK_BASE_SPEF_FF ?= $(SLACK_BASE_PARASITICS)/FF.spef
+SLACK_NEW_DEF ?= build/nebo_vwr_spare/7_final.def
+SLACK_NEW_PARASITICS ?= build/signoff/nebo_vwr-spare/parasitics
+SLACK_NEW_SPEF_SS ?= $(SLACK_NEW_PARASITICS)/SS.spef
+SLACK_NEW_SPEF_FF ?= $(SLACK_NEW_PARASITICS)/FF.spef
+SLACK_LOSS_PS ?= 5
+
+.PHONY: slack-compare slack-compare-self-test
+
+slack-compare:
+	$(PYTHON_EXE) scripts/slack_compare.py --timing-run "$(timing_run)" --loss-ps $(SLACK_LOSS_PS) \
+	    --base-def $(SLACK_BASE_DEF) --base-spef-ss $(SLACK_BASE_SPEF_SS) --base-spef-ff $(SLACK_BASE_SPEF_FF) \
+	    --new-def $(SLACK_NEW_DEF) --new-spef-ss $(SLACK_NEW_SPEF_SS) --new-spef-ff $(SLACK_NEW_SPEF_FF) \
+	    --work $(CHECKS_DIR)/slack_compare --report $(CHECKS_DIR)/slack_compare.txt
+
+slack-compare-self-test:
+	$(PYTHON_EXE) scripts/slack_compare.py --self-test --timing-run "$(timing_run)" --work $(CHECKS_DIR)/slack_compare_cases

@@ -404,3 +404,19 @@ def flat_cell_counts(modules, top):
         else:
             counts[cell] = counts.get(cell, 0) + 1
     return counts
+
+
+def placed_point(component, macro, x, y):
+    width = macro.width
+    height = macro.height
+    local = {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }[component.orient]
+    return (component.x + local[0], component.y + local[1])
+
+
+def placed_box(component, macro):
+    if component.orient in ("N", "S", "FN", "FS"):
+        return (component.x, component.y, component.x + macro.width, component.y + macro.height)
+    return (component.x, component.y, component.x + macro.height, component.y + macro.width)
