@@ -14,9 +14,10 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk
 
-.PHONY: all ci ci-function ci-layout ci-layout-checks ci-layout-timing model signoff early power-sources picture \
-    self-tests
+.PHONY: all ci ci-function ci-base-flow ci-base-checks ci-base-equivalence ci-base-timing model signoff early \
+    power-sources picture self-tests
 
 all: final
 
@@ -33,7 +34,7 @@ early: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/7_final.png
 
 self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test hold-buffers-self-test \
-    equivalence-self-test slot-history-case-self-test unit-area-self-test
+    equivalence-self-test slot-history-case-self-test unit-area-self-test spare-report-self-test slack-compare-self-test
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
@@ -41,24 +42,24 @@ SIGNOFF_JOBS ?= 8
 
 # The own checks run after sign-off whatever its verdict, and the target
 # fails when any part does.
-# Release 1.1's database is signed off first, then the ECO on it, then the
-# 1.6 GHz grade from its own synthesis.
+# Release 1.1's database is signed off first, then the ECO on it, the
+# 1.6 GHz grade from its own synthesis and the spare cells on the ECO.
 signoff: final views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
 	    $(MAKE) eco-signoff || status=1; \
 	    $(MAKE) grade-signoff || status=1; \
+	    $(MAKE) spare-signoff || status=1; \
 	    exit $$status
 
-# The landing checks run as three parts side by side (scripts/ci_halves.sh):
-# the function half, the 1.5 GHz layout half and the 1.6 GHz grade's layout.
-# Core counts are fixed: the function run 4 and each flow 8, then after
-# routing each timing run 6 with its routing check's 4, equivalence 4 and the
-# early run 1, so the machine's 15 cores are oversubscribed while both flows
-# run. The ECO's layout, frozen check and equivalence follow once the
-# floorplan check and the early run are done.
+# The landing checks run as parts (scripts/ci_parts.sh), each with the cores
+# that it takes at most, so that no more than the machine's 15 are taken at
+# once: the four flows (8 each, one after another), the timing runs (3),
+# equivalence (4), the function part (4), and the early runs, floorplan and
+# frozen checks (1 or 2). A part reads what an earlier part built and builds
+# nothing itself.
 ci:
-	scripts/ci_halves.sh
+	scripts/ci_parts.sh
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j 4
@@ -67,17 +68,19 @@ ci-function:
 	$(MAKE) bench-periods BENCH_DIR=$(CI_DIR)/bench_periods
 	$(MAKE) ci-eco-function
 
-ci-layout: ci-layout-checks ci-layout-timing ci-eco-layout
-	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
-	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_eco.def
+ci-base-flow: eco eco-source
 
-ci-layout-checks: eco
+ci-base-checks:
 	$(MAKE) check-floorplan
+	signoff run $(CONFIG) --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early -j 1
+
+ci-base-equivalence:
 	$(MAKE) equivalence EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(BUILD_DIR)/6_eco.def
-	$(MAKE) early JOBS=1
 
 # the audit behind sdc, constrained and exceptions takes about 30 minutes, one core a mode
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,routing,slack,parasitics
 
-ci-layout-timing: eco
-	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 6 -D layout=$(BUILD_DIR)/6_eco.def
+ci-base-timing:
+	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 3 -D layout=$(BUILD_DIR)/6_eco.def
+	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
+	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_eco.def

@@ -12,7 +12,8 @@ ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_LAYOUT_ENV = RESULTS_DIR=$(ECO_DIR) ECO_BASE_DIR=$(BUILD_DIR) ECO_LOGIC_NETLIST=$(ECO_LOGIC)
 
 .PHONY: eco-source eco-synth eco-logic eco-place eco-route eco-final eco-signoff eco-own-checks eco-views \
-    eco-views-check eco-equivalence ci-eco-function ci-eco-layout
+    eco-views-check eco-equivalence ci-eco-function ci-eco-flow \
+    ci-eco-frozen ci-eco-equivalence
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -24,8 +25,8 @@ eco-final: $(ECO_DIR)/$(DESIGN).gds
 define eco_sum
 $(ECO_SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@cat $(2) | md5sum > $$@.new.$$$$$$$$
+	@if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call eco_sum,source,$(ECO_PATCH) $(RTL_FILES) design.json $(sort $(wildcard tb/*.sv tb/cells/*.v tb/macros/*.sv model/*.py))))
@@ -96,7 +97,11 @@ ci-eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only design,bench --out $(CI_DIR)/eco_function -j 2
 	$(MAKE) bench-periods BENCH_DESIGN=$(ECO_SOURCE)/design.json BENCH_DIR=$(CI_DIR)/eco_bench_periods
 
-ci-eco-layout: eco-route eco-synth
+ci-eco-flow: eco-route eco-synth
+
+ci-eco-frozen:
 	signoff run $(ECO_CONFIG) --only frozen --out $(CI_DIR)/eco_frozen -j 1 \
 	    -D layout=$(ECO_DIR)/eco_2_route.def -D start=$(BUILD_DIR)/6_eco.def
+
+ci-eco-equivalence:
 	$(MAKE) equivalence $(ECO_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(ECO_DIR)/eco_2_route.def

@@ -16,7 +16,8 @@ GRADE_FLOW = BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" GRADE_SETTINGS=$(GR
 GRADE_MAKE = $(MAKE) $(GRADE_FLOW)
 
 .PHONY: grade-source grade-synth grade-place grade-route grade-final grade-signoff grade-own-checks grade-views \
-    grade-views-check grade-equivalence grade-early grade-picture grade-eco ci-grade-layout ci-grade-checks ci-grade-timing
+    grade-views-check grade-equivalence grade-early grade-picture grade-eco ci-grade-flow ci-grade-checks \
+    ci-grade-equivalence ci-grade-timing
 
 grade-source: $(GRADE_SOURCE)/design.json
 
@@ -25,8 +26,8 @@ GRADE_SOURCE_INPUTS = $(ECO_PATCH) $(RTL_FILES) design.json grade/design_json.py
 
 $(GRADE_SUMS)/source.sum: FORCE
 	@mkdir -p $(@D)
-	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # the patched RTL, model and testbench in a copy of the frozen sources, as
 # for the ECO, with the grade's period and paths in its design.json
@@ -87,11 +88,13 @@ grade-early: grade-place
 grade-eco: grade-source
 	$(GRADE_MAKE) eco
 
-ci-grade-layout: ci-grade-checks ci-grade-timing
+ci-grade-flow: grade-eco
 
-ci-grade-checks: grade-eco
-	$(MAKE) grade-early JOBS=1
+ci-grade-checks:
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/4_place.def --out $(CI_DIR)/grade_early -j 1
+
+ci-grade-equivalence:
 	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(GRADE_DIR)/6_eco.def
 
-ci-grade-timing: grade-eco
-	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 6 -D layout=$(GRADE_DIR)/6_eco.def
+ci-grade-timing:
+	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 3 -D layout=$(GRADE_DIR)/6_eco.def

@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# The landing checks run as parts, each a make target with the cores that it
+# takes at most. The four flows take an 8-core lane of their own, one after
+# another; the other parts share the remaining 7 cores, and all 15 once the
+# flows are done. A part starts when the parts it reads from have passed and
+# its cores are free, in the order listed, and never two parts hold more
+# cores than the machine has. Each part's log is printed whole when it ends.
+CORES=15
+FLOW_CORES=8
+mkdir -p build/ci
+
+# name, cores, the part it follows and the target; flows first, in the order
+# they run. The function part follows the grade's flow, whatever its result,
+# so that both timing parts start ahead of it.
+parts=(
+  "base-flow      8 -               ci-base-flow"
+  "grade-flow     8 -               ci-grade-flow"
+  "eco-flow       8 base-flow       ci-eco-flow"
+  "spare-flow     8 eco-flow        ci-spare-flow"
+  "base-timing    3 base-flow       ci-base-timing"
+  "grade-timing   3 grade-flow      ci-grade-timing"
+  "base-checks    1 base-flow       ci-base-checks"
+  "function       4 ~grade-flow     ci-function"
+  "grade-checks   1 grade-flow      ci-grade-checks"
+  "spare-checks   2 spare-flow      ci-spare-checks"
+  "eco-frozen     1 eco-flow        ci-eco-frozen"
+  "base-equiv     4 base-flow       ci-base-equivalence"
+  "eco-equiv      4 eco-flow        ci-eco-equivalence"
+  "spare-equiv    4 spare-flow      ci-spare-equivalence"
+  "grade-equiv    4 grade-flow      ci-grade-equivalence"
+)
+
+declare -A cores after target state pid started
+order=()
+for line in "${parts[@]}"; do
+  read -r name count dependency make_target <<< "$line"
+  order+=("$name")
+  cores[$name]=$count
+  after[$name]=$dependency
+  target[$name]=$make_target
+  state[$name]=waiting
+done
+
+is_flow() {
+  [[ $1 == *-flow ]]
+}
+
+finish() {
+  local name=$1 status=$2
+  local seconds=$((SECONDS - started[$name]))
+  printf '%-13s %2d cores  %3d min %02d s  exit %d\n' "$name" "${cores[$name]}" \
+    $((seconds / 60)) $((seconds % 60)) "$status" > "build/ci/$name.time"
+  echo "==== $name"
+  cat "build/ci/$name.log" "build/ci/$name.time"
+}
+
+free=$((CORES - FLOW_CORES))
+flow_busy=0
+flows_left=4
+while :; do
+  # parts that ended
+  for name in "${order[@]}"; do
+    if [[ ${state[$name]} == running ]] && ! kill -0 "${pid[$name]}" 2>/dev/null; then
+      wait "${pid[$name]}"
+      status=$?
+      if [[ $status -eq 0 ]]; then state[$name]=passed; else state[$name]=failed; fi
+      finish "$name" "$status"
+      if is_flow "$name"; then
+        flow_busy=0
+        flows_left=$((flows_left - 1))
+        if [[ $flows_left -eq 0 ]]; then
+          free=$((free + FLOW_CORES))
+        fi
+      else
+        free=$((free + cores[$name]))
+      fi
+    fi
+  done
+
+  # parts that can start
+  for name in "${order[@]}"; do
+    [[ ${state[$name]} == waiting ]] || continue
+    dependency=${after[$name]}
+    if [[ $dependency == ~* ]]; then
+      [[ ${state[${dependency#\~}]} == passed || ${state[${dependency#\~}]} == failed \
+        || ${state[${dependency#\~}]} == skipped ]] || continue
+    elif [[ $dependency != - ]]; then
+      case ${state[$dependency]} in
+        passed) ;;
+        failed|skipped)
+          state[$name]=skipped
+          echo "==== $name: skipped, $dependency did not pass"
+          if is_flow "$name"; then
+            flows_left=$((flows_left - 1))
+            [[ $flows_left -eq 0 && $flow_busy -eq 0 ]] && free=$((free + FLOW_CORES))
+          fi
+          continue ;;
+        *) continue ;;
+      esac
+    fi
+    if is_flow "$name"; then
+      [[ $flow_busy -eq 0 ]] || continue
+      flow_busy=1
+    else
+      [[ ${cores[$name]} -le $free ]] || continue
+      free=$((free - cores[$name]))
+    fi
+    started[$name]=$SECONDS
+    make "${target[$name]}" > "build/ci/$name.log" 2>&1 &
+    pid[$name]=$!
+    state[$name]=running
+  done
+
+  busy=0
+  for name in "${order[@]}"; do
+    [[ ${state[$name]} == waiting || ${state[$name]} == running ]] && busy=1
+  done
+  [[ $busy -eq 1 ]] || break
+  sleep 5
+done
+
+echo "==== wall times"
+failed=0
+for name in "${order[@]}"; do
+  if [[ -f build/ci/$name.time ]]; then
+    cat "build/ci/$name.time"
+  else
+    printf '%-13s %s\n' "$name" "${state[$name]}"
+  fi
+  [[ ${state[$name]} == passed ]] || failed=$((failed + 1))
+done
+echo "parts: $((${#order[@]} - failed)) passed, $failed failed or skipped, $SECONDS s"
+test "$failed" -eq 0
