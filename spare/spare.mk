@@ -35,7 +35,9 @@ $(SPARE_DIR)/$(DESIGN).gds: $(SPARE_DIR)/spare_1_route.odb $(SPARE_SUMS)/final.s
 SPARE_SIGNOFF_DIR := build/signoff/nebo_vwr-spare
 SPARE_CHECKS = BUILD_DIR=$(SPARE_DIR) RESET_FILES="$(ECO_RTL) $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)" \
     TIMING_SPEF_SS=$(SPARE_SIGNOFF_DIR)/parasitics/SS.spef TIMING_SPEF_FF=$(SPARE_SIGNOFF_DIR)/parasitics/FF.spef \
-    FLOORPLAN_NETLIST=$(ECO_NETLIST)
+    FLOORPLAN_NETLIST=$(ECO_NETLIST) SLACK_BASE_DEF=$(ECO_DIR)/7_final.def \
+    SLACK_BASE_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics SLACK_NEW_DEF=$(SPARE_DIR)/7_final.def \
+    SLACK_NEW_PARASITICS=$(SPARE_SIGNOFF_DIR)/parasitics
 SPARE_EQUIVALENCE = BUILD_DIR=$(SPARE_DIR) EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
 
 spare-signoff: spare-final eco-synth
