@@ -25,8 +25,8 @@ eco-final: $(ECO_DIR)/$(DESIGN).gds
 define eco_sum
 $(ECO_SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | md5sum > $$@.new.$$$$$$$$
-	@if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
+	@cat $(2) | md5sum > $$@.new.$$$$$$$$; \
+	    if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call eco_sum,source,$(ECO_PATCH) $(RTL_FILES) design.json $(sort $(wildcard tb/*.sv tb/cells/*.v tb/macros/*.sv model/*.py))))

@@ -44,8 +44,8 @@ final: $(BUILD_DIR)/$(DESIGN).gds
 define input_sum
 $(SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@(cat $(2); echo "$(3)") | md5sum > $$@.new.$$$$$$$$
-	@if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
+	@(cat $(2); echo "$(3)") | md5sum > $$@.new.$$$$$$$$; \
+	    if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call input_sum,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(STAGE_SETTINGS_synth)))

@@ -26,8 +26,8 @@ GRADE_SOURCE_INPUTS = $(ECO_PATCH) $(RTL_FILES) design.json grade/design_json.py
 
 $(GRADE_SUMS)/source.sum: FORCE
 	@mkdir -p $(@D)
-	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # the patched RTL, model and testbench in a copy of the frozen sources, as
 # for the ECO, with the grade's period and paths in its design.json

@@ -14,13 +14,13 @@ spare-final: $(SPARE_DIR)/$(DESIGN).gds
 
 $(SPARE_SUMS)/stage.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(FLOW_COMMON) spare/insert.tcl | md5sum > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@cat $(FLOW_COMMON) spare/insert.tcl | md5sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(SPARE_SUMS)/final.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(FLOW_COMMON) spare/final.tcl flow/merge_gds.py | md5sum > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@cat $(FLOW_COMMON) spare/final.tcl flow/merge_gds.py | md5sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(SPARE_DIR)/spare_1_route.odb: $(ECO_DIR)/eco_2_route.odb $(SPARE_SUMS)/stage.sum
 	@mkdir -p $(SPARE_LOGS)
@@ -73,8 +73,8 @@ spare-trial-layout: $(TRIAL_DIR)/$(DESIGN).gds
 
 $(SPARE_SUMS)/trial.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(FLOW_COMMON) spare/trial.tcl flow/merge_gds.py | md5sum > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@cat $(FLOW_COMMON) spare/trial.tcl flow/merge_gds.py | md5sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(TRIAL_DIR)/$(DESIGN).gds: $(SPARE_DIR)/$(DESIGN).gds $(SPARE_SUMS)/trial.sum
 	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
