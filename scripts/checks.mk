@@ -242,3 +242,12 @@ slack-compare:
 
 slack-compare-self-test:
 	$(PYTHON_EXE) scripts/slack_compare.py --self-test --timing-run "$(timing_run)" --work $(CHECKS_DIR)/slack_compare_cases
+
+# picture of the spare groups, grid groups red and channel groups blue
+SPARE_MAP_DEF ?= $(ROUTED_DEF)
+SPARE_MAP_PNG ?= $(BUILD_DIR)/spare_map.png
+
+.PHONY: spare-map
+
+spare-map:
+	$(PYTHON_EXE) scripts/spare_map.py --def $(SPARE_MAP_DEF) --out $(SPARE_MAP_PNG)
