@@ -9,7 +9,8 @@ changes made after the RTL freeze. Rows DR-19 to DR-27 come from a review of
 the error summary ECO of release 1.2 (interface chapter and ECO plan) by a
 reviewer who had no part in it. Rows GR-1 to GR-5 come from a review of the
 plan of the 1.6 GHz grade, which worked release 1.2's layout through at
-0.625 ns. Every fix is in the specification
+0.625 ns. Rows SP-1 to SP-4 come from a review of the spare-cell plan of
+release 1.4, which worked the plan through release 1.2's floorplan. Every fix is in the specification
 or the interface chapter, and a serious row must have its test or run passing
 before sign-off.
 
@@ -342,3 +343,54 @@ before sign-off.
        clk_half and clk_quarter, in the constraints and in the harness.
      - sign-off's ``slack`` and ``sdc`` checks of the grade with the locked
        limits, the harness at 625 ps
+   * - SP-1
+     - The floorplan and scan check counts every cell with a scan input as a
+       scan flop and fails when one lies on no chain. About 160 tied spare
+       scan flops would be loose, so the check would fail every run of the
+       spare layout. Run as for the ECO, it would also look for a
+       synthesized netlist beside the spare DEF, which the level does not
+       have.
+     - serious
+     - The check sets aside flops named ``spare_`` whose clock, scan input
+       and scan enable sit on their own group's tie net, prints how many,
+       and still fails on any other loose flop and on a spare flop that a
+       chain reaches. The spare level's checks take release 1.2's reference
+       netlist (``FLOORPLAN_NETLIST``). The specification's table of flops
+       outside the chains gains the spares.
+     - the floorplan and scan check on the spare layout (168 set aside) and
+       its self-test cases (a spare flop off its tie net, one behind a
+       buffer for a tie cell, one on a chain)
+   * - SP-2
+     - Spare cells are dont_touch, and the database refuses to connect or
+       disconnect a pin of a dont_touch cell. A change's first edit, taking
+       a spare inverter off its tie net, would stop there, and so would the
+       stage's supply connection after fill if dont_touch were already set.
+     - moderate
+     - The stage connects supply and tie pins first and sets dont_touch as
+       its last edit. A later change clears dont_touch on the spares that it
+       uses and on their tie net, and sets it again.
+     - the spare stage's log (``spare:`` lines) and the metal-only trial
+   * - SP-3
+     - The slot-buffer macros' enable and clock pins lie 31.4 to 31.8 um
+       from the edge that faces the centre band, 32 to 43 um from the nearest
+       grid group through a channel whose tracks are 75% taken. A late fix on
+       a macro enable would need about 40 um of wire each way.
+     - moderate
+     - Each of the 16 slot-buffer pin channels gets a channel group (two
+       inverters, a BUFx4, a NAND2, a NOR2 and a tie cell) at the height of
+       those pins, in the tapped row pieces that hold its hold buffers. No
+       grid group goes into the schedule columns' channels.
+     - the spare report: every enable and clock pin has a spare inverter
+       within 4.8 um and a spare buffer within 4.4 um
+   * - SP-4
+     - The plan gave about 40,000 um2 of standard-cell area and 100 grid
+       groups, and 24.8 um per port, while eight such slices (198.4 um) are
+       taller than the 194.67 um die.
+     - moderate
+     - The grid is derived from the database: 32 port-band groups (two per
+       23.8 um port slice) and a 20 um lattice over the centre band less
+       the schedule columns (52 groups), with 16 channel groups. The
+       specification's pin table gives 23.8 um per port.
+     - the spare report (group count, distance from every standard cell to
+       its nearest group) and the specification's pin table
+

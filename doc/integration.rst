@@ -3,7 +3,8 @@ Integration
 
 Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
 in ASAP7 (release 1.1), in two speed grades of one footprint: clk_line at
-1.5 GHz (release 1.2) and at 1.6 GHz (the 1.6 GHz grade of release 1.3). Its signal pins stand on the four edges as the
+1.5 GHz (release 1.2, with spare cells in release 1.4) and at 1.6 GHz (the
+1.6 GHz grade of release 1.3). Its signal pins stand on the four edges as the
 floorplan of the specification places them, on M4 to M7, and its supply
 pins are the M9 stripes of its power grid. The chip around it supplies three
 clocks, three resets and the two mode pins, and clocks its own registers on
@@ -87,6 +88,24 @@ APB out         4881.0, 137.3  4995.6, 88.7  5059.4, 60.6
 The grade's sign-off (run release-1.3) gave 307.5 mW at TT on the workload
 at 1.6 GHz, static IR drop of 1.21% on VDD and 1.63% on VSS, and the same
 die of 270.81 x 194.67 um.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4, ``nebo_vwr-spare``, is release 1.2 with 100 spare groups
+(1,356 cells) for metal-only changes (specification, section Spare cells),
+and it is the 1.5 GHz tape-out database. Every cell of release 1.2 keeps its
+master and place, and only the spares' tie nets and 405 nets near them were
+routed again. ``make spare-views`` writes its views into
+``build/nebo_vwr_spare/views``, with the same files as below. Its LEF equals
+release 1.2's byte for byte, and in the harness its port timing differs from
+release 1.2's views by at most 0.9 ps at any corner (run spare-so2). ``ID``
+reads as in release 1.2.
+
+A later change in metal uses the spares of the nearest group and must be
+signed off against release 1.4's layout with sign-off's frozen check
+(``base_layers``), as the trial of ``make spare-trial`` does. The 1.6 GHz
+grade carries no spares.
 
 Views
 -----

@@ -352,6 +352,8 @@ trace reset synchronizer       2       asynchronous clear
 APB reset synchronizer         2       asynchronous clear
 clk_half divider flop          1       a clock source, bypassed in shift
 clk_quarter divider flop       1       a clock source, bypassed in shift
+spare flops (release 1.4)      168     tied to their group's tie cell until
+                                       a metal change stitches one in
 ============================== ======= ====================================
 
 Floorplan
@@ -408,7 +410,7 @@ between them for the crossbars and ``clock_gen``.
 ================ ============ ================================================
 Pins             Edge         Place
 ================ ============ ================================================
-ports 0 to 7     west         528 pins on M4 and M6, 24.8 um per port, port 0
+ports 0 to 7     west         528 pins on M4 and M6, 23.8 um per port, port 0
                               at the north end
 ports 8 to 15    east         528 pins on M4 and M6, port 8 at the north end
 ``trc_in``       north        384 pins on M5 and M7 over the macro row, 0.51
@@ -668,8 +670,7 @@ ECO. Its source is a patched copy of the frozen sources, as for the ECO:
 the copy's ``design.json`` with ``grade/design_json.py``, which sets the
 clk_line period to 0.625 ns and points every path at the grade's copy. The
 testbench, coverage, mutants and the gate-level runs of sign-off therefore run
-at the grade's period on the grade's netlist. The patch also creates
-``tb/nebo_vwr_tb.sv.orig`` in the copy, which nothing reads.
+at the grade's period on the grade's netlist.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -778,3 +779,120 @@ then sizes the driver of every transmit group more than 2 ps from the mean
 wires valid. The own clock report holds the transmit registers to 10 ps at
 every corner, and the harness times the transmit outputs from the grade's
 views at 0.625 ns.
+
+Spare cells
+-----------
+
+Release 1.4, level ``nebo_vwr-spare``, is release 1.2's routed database with
+spare cells added, so that a late change can be made in metal alone. It is the
+1.5 GHz tape-out database. The function, constraints and limits are release
+1.2's, and its design is release 1.2's patched copy. The spares are added by
+one stage on release 1.2's checkpoint ``eco_2_route`` (``spare/insert.tcl``,
+``make spare-stage``), which moves, removes and resizes no cell, and the final
+stage writes the netlist, DEF and GDS into ``build/nebo_vwr_spare``. Release
+1.1, 1.2 and 1.3 are built as before.
+
+Groups
+~~~~~~
+
+A grid group holds the cells that a small logic change in this design is made
+of, at regular threshold, with a tie-low cell of its own:
+
+============== ======================== ====== ==================
+Role           Cell                     Count  Tied inputs
+============== ======================== ====== ==================
+``inv0/1``     ``INVx1_ASAP7_75t_R``    2      2
+``nand0/1``    ``NAND2x1_ASAP7_75t_R``  2      4
+``nor0/1``     ``NOR2x1_ASAP7_75t_R``   2      4
+``and0``       ``AND2x2_ASAP7_75t_R``   1      2
+``or0``        ``OR2x2_ASAP7_75t_R``    1      2
+``xor0``       ``XOR2xp5_ASAP7_75t_R``  1      2
+``ao0``        ``AO22x1_ASAP7_75t_R``   1      4
+``oa0``        ``OA22x2_ASAP7_75t_R``   1      4
+``buf0``       ``BUFx4_ASAP7_75t_R``    1      1
+``flop0/1``    ``SDFHx1_ASAP7_75t_R``   2      8 (``CLK``, ``D``,
+                                                ``SE``, ``SI``)
+``tie``        ``TIELOx1_ASAP7_75t_R``  1
+============== ======================== ====== ==================
+
+The 15 cells take 1.895 um2. A channel group holds two inverters, a BUFx4, a
+NAND2 and a NOR2 with its own tie cell (6 cells, 0.408 um2). Cells are named
+``spare_gNN_<role>`` (grid) or ``spare_cNN_<role>`` (channel, NN the port of
+the slot-buffer pair), and the group's tie net ``spare_gNN_low``. Every input
+of a group is on its own tie net, the scan flops' clock, scan input and scan
+enable too, so no tie net leaves its group and no spare flop is a clock sink.
+Outputs are left open. The two scan flops let a change add a register and
+stitch it into a chain in metal.
+
+Places
+~~~~~~
+
+The points are derived from the database, not typed in. The port bands run
+from the core edges to the ends of the slot-buffer rows (33.1 um wide) and the
+centre band lies between the rows (200.2 x 123.1 um).
+
+- Port bands: each port's 23.8 um slice gets a group at the mean height of its
+  receive pins and one at the mean height of its transmit pins, both half way
+  across the band, 32 groups in all.
+- Centre band: a lattice of 10 x 6 points at 20.02 x 20.52 um. A point inside
+  a schedule column pair, with the 1.08 um halo and 1.5 um of clearance, moves
+  to the pair's nearest side when that is at most 10 um away and is dropped
+  otherwise, so no group goes into a column's pin channel. Of the 60 points 16
+  move and 8 are dropped, which leaves 52 groups.
+- Pin channels: the slot-buffer macros' ``wen_in``, ``ren_in``, ``wclk`` and
+  ``rclk`` pins lie 31.4 to 31.8 um from the edge that faces the centre band,
+  32 to 43 um from the nearest grid group, behind channel tracks that are 75%
+  taken. Each of the 16 pin channels gets a channel group in its middle, at
+  the mean height of those pins of its pair, in the tapped row pieces that also
+  take hold buffers.
+
+That gives 84 grid groups and 16 channel groups, 1,356 cells (1.1% of the
+placed cells) and 165.7 um2 (0.33% of the 50,727 um2 core). Each group is
+created at its point and legalized into the nearest free sites with every
+start cell locked, and lands within 5.6 um of it. The spare report
+(``make spare-report``) gives the largest distance from a placed standard cell
+to the nearest group as 26.0 um and the 99th percentile as 23.6 um; the
+farthest cells stand in the pin channels of the schedule columns, where no
+group may go. Every slot-buffer enable and clock pin has a spare inverter
+within 4.8 um and a spare buffer within 4.4 um.
+
+The stage
+~~~~~~~~~
+
+The stage removes fill, adds the groups, connects their supply and tie pins,
+legalizes them, routes the tie nets with the router's incremental mode, places
+fill again and sets dont_touch on every spare cell and tie net as its last
+edit. The database refuses to connect or disconnect a pin of a dont_touch
+cell, which is why the supply and tie pins come first. The stage stops if a
+start cell changes its master, place or orientation, checked after
+legalizing and again after routing and fill.
+
+Sign-off's frozen check holds ports, pins, pin order, outline, clock tree,
+placement and netlist to release 1.2's final DEF, with the cells named
+``spare_`` excepted, and the configuration's goals allow at most 2,600 cells
+added (twice the plan's 1,300) and none moved, removed or resized. The
+spares draw leakage only and switch nothing. The floorplan and scan check sets
+aside flops named ``spare_`` whose clock, scan input and scan enable sit on
+their own group's tie net, and still fails on any other loose flop and on a
+spare flop that a chain reaches.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change picks the spares of the nearest group, clears dont_touch on them and
+on their tie net, takes their inputs off the tie net and wires them in, and
+sets dont_touch again. The wires of every net whose pins changed are destroyed
+inside an incremental global route, and the router then routes those nets and
+any neighbours it must move. No cell or fill moves, so only the metal and via
+masks change. Sign-off's frozen check with ``base_layers`` against the spare
+layout shows that the cells, fill included, are the same in the same places.
+
+``spare/trial.tcl`` (``make spare-trial``) makes such a change on a scratch
+copy of the spare layout in ``build/nebo_vwr_spare_trial``. It takes the first
+two-pin net between logic cells (hold buffers aside) within 8 um of a grid
+group's inverters that has at least 200 ps of setup and 20 ps of hold slack,
+passes it through the group's two inverters, and runs sign-off's frozen,
+routing, equivalence, timing and goals checks with
+``signoff/nebo_vwr_spare_trial.toml``. The trial is not released and leaves
+the spare layout unchanged.
+

@@ -252,9 +252,10 @@ Not run
 - Gate-level simulation, coverage and mutants at 0.625 ns: sign-off runs
   them at the period of ``design.json`` only.
 - ``first_entry`` below 0.35 ns, which fails (see above).
-- The bench under ``poppy verilate``: it builds, but accepted a comment that
-  Verilator rejects and took other paths in the ``resets`` runs, so the
-  period runs use Verilator (``tools/README.rst``).
+- The bench built by the simulator's own Verilator-compatible mode: it
+  builds, but accepted a comment that Verilator rejects and took other paths
+  in the ``resets`` runs, so the period runs use Verilator (the tools'
+  README gives the commands).
 
 Landing check
 -------------
