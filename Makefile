@@ -53,11 +53,11 @@ signoff: final views
 	    exit $$status
 
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
-# that it takes at most, so that no more than the machine's 15 are taken at
-# once: the four flows (8 each, one after another), the timing runs (3),
-# equivalence (4), the function part (4), and the early runs, floorplan and
-# frozen checks (1 or 2). A part reads what an earlier part built and builds
-# nothing itself.
+# and memory that it takes at most, so that no more than the machine's 15
+# cores and 40 GB are taken at once: the four flows (8 cores each, one after
+# another), the timing runs (3), equivalence (4), the function part (4), and
+# the early runs, floorplan and frozen checks (1 or 2). A part reads what an
+# earlier part built and builds nothing itself.
 ci:
 	scripts/ci_parts.sh
 

@@ -18,7 +18,19 @@ eco-so2         ECO, whole       +45.5      0       +8.6         none      0    
 release-1.2     whole, both      +45.5      0       +8.6         none      0           116,542
 grade-so2       grade, whole     +26.3      0       +8.2         none      0           not recorded
 release-1.3     whole, three     +40.2      0       +5.3         none      0           115,933
+spare-so1       spare, stopped   not kept   -       -            none      not run     117,898
+spare-so2       spare, whole     +45.5      0       +8.6         none      0           117,898
+spare-trial     trial, timing    see text   0       see text     none      not run     117,898
 =============== ================ ========== ======= ============ ========= =========== ========================
+
+spare-so2, recorded in ``spare-1.4.rst``, is the whole sign-off run of the
+spare layout of release 1.4 in the working tree: every check passed but the
+record check, since ``signoff.csv`` has no row for ``nebo_vwr-spare`` before
+the level's release run. spare-so1 was the same run on the first build,
+whose tie nets shared their names with the tie cells, which a netlist
+cannot hold; it was stopped after 9 minutes. spare-trial is the metal-only
+trial's run of sign-off's frozen, routing, equivalence, timing and goals
+checks on a scratch copy of the spare layout (``spare-1.4.rst``).
 
 release-1.3, recorded in ``release-1.3.rst``, is the release run of commit
 005076f: SIGNOFF PASS for release 1.1's rebuilt database, for the error
@@ -135,9 +147,8 @@ constrained and exceptions. It runs one session a mode at SS, on one core
 each, after the timing sessions, and takes about 30 minutes on the routed
 design at any ``-j`` (29 min 37 s in run signoff-4 at ``-j 8``).
 
-The landing check now runs as two halves side by side, each at a fixed core
-count (see the ``Makefile``), and ``scripts/ci_halves.sh`` prints the wall
-time of each. A dry run of ``.ci/run`` from a clean clone of commit 55a67c3,
+The landing check then ran as two halves side by side, each at a fixed core
+count, and printed the wall time of each. A dry run of ``.ci/run`` from a clean clone of commit 55a67c3,
 with an empty HOME and no environment beyond PATH, passed in 44 min 9 s: the
 function half took 13 min 46 s, the layout half 44 min 9 s (the flow through
 the ECO stage, then the routed run at ``-j 6``, whose constraint audit of

@@ -2,43 +2,48 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The landing checks run as parts, each a make target with the cores that it
-# takes at most. The four flows take an 8-core lane of their own, one after
-# another; the other parts share the remaining 7 cores, and all 15 once the
-# flows are done. A part starts when the parts it reads from have passed and
-# its cores are free, in the order listed, and never two parts hold more
-# cores than the machine has. Each part's log is printed whole when it ends.
+# The landing checks run as parts, each a make target with the cores and the
+# memory that it takes at most. The four flows take a lane of their own (8
+# cores, 5 GB), one after another; the other parts share the rest, and all
+# of it once the flows are done. A part starts when the parts it reads from
+# have passed and its cores and memory are free, in the order listed, so the
+# parts never hold more cores than the machine has nor more than 40 of its
+# 47 GB. Each part's log is printed whole when it ends.
 CORES=15
+MEMORY=40
 FLOW_CORES=8
+FLOW_MEMORY=5
 mkdir -p build/ci
 
-# name, cores, the part it follows and the target; flows first, in the order
-# they run. The function part follows the grade's flow, whatever its result,
-# so that both timing parts start ahead of it.
+# name, cores, memory in GB, the part it follows and the target; flows
+# first, in the order they run. The function part follows the grade's flow,
+# whatever its result, so that both timing parts start ahead of it. A frozen
+# check reads both layouts whole and takes about 9 GB.
 parts=(
-  "base-flow      8 -               ci-base-flow"
-  "grade-flow     8 -               ci-grade-flow"
-  "eco-flow       8 base-flow       ci-eco-flow"
-  "spare-flow     8 eco-flow        ci-spare-flow"
-  "base-timing    3 base-flow       ci-base-timing"
-  "grade-timing   3 grade-flow      ci-grade-timing"
-  "base-checks    1 base-flow       ci-base-checks"
-  "function       4 ~grade-flow     ci-function"
-  "grade-checks   1 grade-flow      ci-grade-checks"
-  "spare-checks   2 spare-flow      ci-spare-checks"
-  "eco-frozen     1 eco-flow        ci-eco-frozen"
-  "base-equiv     4 base-flow       ci-base-equivalence"
-  "eco-equiv      4 eco-flow        ci-eco-equivalence"
-  "spare-equiv    4 spare-flow      ci-spare-equivalence"
-  "grade-equiv    4 grade-flow      ci-grade-equivalence"
+  "base-flow      8  5 -               ci-base-flow"
+  "grade-flow     8  5 -               ci-grade-flow"
+  "eco-flow       8  5 base-flow       ci-eco-flow"
+  "spare-flow     8  5 eco-flow        ci-spare-flow"
+  "base-timing    3 11 base-flow       ci-base-timing"
+  "grade-timing   3 11 grade-flow      ci-grade-timing"
+  "base-checks    1  4 base-flow       ci-base-checks"
+  "function       4  8 ~grade-flow     ci-function"
+  "grade-checks   1  4 grade-flow      ci-grade-checks"
+  "spare-checks   2 11 spare-flow      ci-spare-checks"
+  "eco-frozen     1  9 eco-flow        ci-eco-frozen"
+  "base-equiv     4  3 base-flow       ci-base-equivalence"
+  "eco-equiv      4  3 eco-flow        ci-eco-equivalence"
+  "spare-equiv    4  3 spare-flow      ci-spare-equivalence"
+  "grade-equiv    4  3 grade-flow      ci-grade-equivalence"
 )
 
-declare -A cores after target state pid started
+declare -A cores memory after target state pid started
 order=()
 for line in "${parts[@]}"; do
-  read -r name count dependency make_target <<< "$line"
+  read -r name count gigabytes dependency make_target <<< "$line"
   order+=("$name")
   cores[$name]=$count
+  memory[$name]=$gigabytes
   after[$name]=$dependency
   target[$name]=$make_target
   state[$name]=waiting
@@ -51,13 +56,14 @@ is_flow() {
 finish() {
   local name=$1 status=$2
   local seconds=$((SECONDS - started[$name]))
-  printf '%-13s %2d cores  %3d min %02d s  exit %d\n' "$name" "${cores[$name]}" \
+  printf '%-13s %2d cores %2d GB  %3d min %02d s  exit %d\n' "$name" "${cores[$name]}" "${memory[$name]}" \
     $((seconds / 60)) $((seconds % 60)) "$status" > "build/ci/$name.time"
   echo "==== $name"
   cat "build/ci/$name.log" "build/ci/$name.time"
 }
 
 free=$((CORES - FLOW_CORES))
+free_memory=$((MEMORY - FLOW_MEMORY))
 flow_busy=0
 flows_left=4
 while :; do
@@ -73,9 +79,11 @@ while :; do
         flows_left=$((flows_left - 1))
         if [[ $flows_left -eq 0 ]]; then
           free=$((free + FLOW_CORES))
+          free_memory=$((free_memory + FLOW_MEMORY))
         fi
       else
         free=$((free + cores[$name]))
+        free_memory=$((free_memory + memory[$name]))
       fi
     fi
   done
@@ -95,7 +103,10 @@ while :; do
           echo "==== $name: skipped, $dependency did not pass"
           if is_flow "$name"; then
             flows_left=$((flows_left - 1))
-            [[ $flows_left -eq 0 && $flow_busy -eq 0 ]] && free=$((free + FLOW_CORES))
+            if [[ $flows_left -eq 0 && $flow_busy -eq 0 ]]; then
+              free=$((free + FLOW_CORES))
+              free_memory=$((free_memory + FLOW_MEMORY))
+            fi
           fi
           continue ;;
         *) continue ;;
@@ -105,8 +116,9 @@ while :; do
       [[ $flow_busy -eq 0 ]] || continue
       flow_busy=1
     else
-      [[ ${cores[$name]} -le $free ]] || continue
+      [[ ${cores[$name]} -le $free && ${memory[$name]} -le $free_memory ]] || continue
       free=$((free - cores[$name]))
+      free_memory=$((free_memory - memory[$name]))
     fi
     started[$name]=$SECONDS
     make "${target[$name]}" > "build/ci/$name.log" 2>&1 &
