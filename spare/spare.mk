@@ -63,7 +63,8 @@ spare-picture: spare-final
 
 # metal-only trial on a scratch copy of the spare layout: one net through two
 # spare inverters, held by sign-off's frozen check against the spare layout,
-# with routing, equivalence and timing; not released
+# with routing, equivalence and timing; not released. The locked goals also
+# want the bench's and the placement's figures.
 TRIAL_DIR ?= build/nebo_vwr_spare_trial
 TRIAL_CONFIG := signoff/nebo_vwr_spare_trial.toml
 
@@ -83,7 +84,7 @@ $(TRIAL_DIR)/$(DESIGN).gds: $(SPARE_DIR)/$(DESIGN).gds $(SPARE_SUMS)/trial.sum
 	$(PYTHON_EXE) flow/merge_gds.py $(TRIAL_DIR)/7_final.def $@ > $(TRIAL_DIR)/logs/trial_merge.log 2>&1
 
 spare-trial: spare-trial-layout eco-synth
-	signoff run $(TRIAL_CONFIG) --only frozen,routing,equiv,timing,goals --out build/signoff_trial -j $(SIGNOFF_JOBS)
+	signoff run $(TRIAL_CONFIG) --only frozen,routing,equiv,timing,placement,bench,goals --out build/signoff_trial -j $(SIGNOFF_JOBS)
 
 # landing checks of the spare stage on the ECO's routed database: sign-off's
 # routing and frozen checks, the floorplan and scan check and equivalence
