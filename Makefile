@@ -55,7 +55,7 @@ signoff: final views
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
 # and memory that it takes at most, so that no more than the machine's 15
 # cores and 40 GB are taken at once: the four flows (8 cores each, one after
-# another), the timing runs (3), equivalence (4), the function part (4), and
+# another), the timing runs (4), equivalence (4), the function part (4), and
 # the early runs, floorplan and frozen checks (1 or 2). A part reads what an
 # earlier part built and builds nothing itself.
 ci:
@@ -77,10 +77,11 @@ ci-base-checks:
 ci-base-equivalence:
 	$(MAKE) equivalence EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(BUILD_DIR)/6_eco.def
 
-# the audit behind sdc, constrained and exceptions takes about 30 minutes, one core a mode
+# The audit behind sdc, constrained and exceptions takes about 25 minutes a
+# mode on one core. At -j 3 the two modes' audits ran one after the other.
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,routing,slack,parasitics
 
 ci-base-timing:
-	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 3 -D layout=$(BUILD_DIR)/6_eco.def
+	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/layout -j 4 -D layout=$(BUILD_DIR)/6_eco.def
 	TIMING_SPEF_SS=$(CI_DIR)/layout/parasitics/SS.spef TIMING_SPEF_FF=$(CI_DIR)/layout/parasitics/FF.spef \
 	    $(MAKE) clock-report crossing-report ROUTED_DEF=$(BUILD_DIR)/6_eco.def

@@ -97,4 +97,4 @@ ci-grade-equivalence:
 	$(GRADE_MAKE) equivalence $(GRADE_EQUIVALENCE) EQUIVALENCE_THREADS=4 EQUIVALENCE_DEF=$(GRADE_DIR)/6_eco.def
 
 ci-grade-timing:
-	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 3 -D layout=$(GRADE_DIR)/6_eco.def
+	signoff run $(GRADE_CONFIG) --only $(LAYOUT_CHECKS) --out $(CI_DIR)/grade_layout -j 4 -D layout=$(GRADE_DIR)/6_eco.def

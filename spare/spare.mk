@@ -87,11 +87,14 @@ spare-trial: spare-trial-layout eco-synth
 	signoff run $(TRIAL_CONFIG) --only frozen,routing,equiv,timing,placement,bench,goals --out build/signoff_trial -j $(SIGNOFF_JOBS)
 
 # landing checks of the spare stage on the ECO's routed database: sign-off's
-# routing and frozen checks, the floorplan and scan check and equivalence
+# routing and frozen checks, the floorplan and scan check and equivalence.
+# The goals are left to the whole run, since the locked ones want the
+# bench's figures; the frozen netlist and placement already fail on any
+# added cell but a spare and on a moved, removed or resized one.
 ci-spare-flow: spare-stage
 
 ci-spare-checks:
-	signoff run $(SPARE_CONFIG) --only routing,frozen,goals --out $(CI_DIR)/spare -j 2 \
+	signoff run $(SPARE_CONFIG) --only routing,frozen --out $(CI_DIR)/spare -j 2 \
 	    -D layout=$(SPARE_DIR)/spare_1_route.def -D start=$(ECO_DIR)/eco_2_route.def
 	$(MAKE) check-floorplan-routed BUILD_DIR=$(SPARE_DIR) ROUTED_DEF=$(SPARE_DIR)/spare_1_route.def FLOORPLAN_NETLIST=$(ECO_NETLIST)
 
