@@ -54,7 +54,7 @@ signoff: final views
 
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
 # and memory that it takes at most, so that no more than the machine's 15
-# cores and 40 GB are taken at once: the four flows (8 cores each, one after
+# cores and 42 GB are taken at once: the four flows (8 cores each, one after
 # another), the timing runs (4), equivalence (4), the function part (4), and
 # the early runs, floorplan and frozen checks (1 or 2). A part reads what an
 # earlier part built and builds nothing itself.

@@ -6,19 +6,24 @@ cd "$(dirname "$0")/.."
 # memory that it takes at most. The four flows take a lane of their own (8
 # cores, 5 GB), one after another; the other parts share the rest, and all
 # of it once the flows are done. A part starts when the parts it reads from
-# have passed and its cores and memory are free, in the order listed, so the
-# parts never hold more cores than the machine has nor more than 40 of its
-# 47 GB. Each part's log is printed whole when it ends.
+# have passed and its cores and memory are free, so the parts never hold
+# more cores than the machine has nor more than 42 of its 47 GB. Parts start
+# in the order listed, and none passes a part that is ready but waits for
+# cores or memory, since the two timing runs hold the longest step (the
+# constraint audit, about 25 minutes a mode) and must start first. Each
+# part's log is printed whole when it ends.
 CORES=15
-MEMORY=40
+MEMORY=42
 FLOW_CORES=8
 FLOW_MEMORY=5
 mkdir -p build/ci
+rm -f build/ci/*.time
 
 # name, cores, memory in GB, the part it follows and the target; flows
 # first, in the order they run. The function part follows the grade's flow,
-# whatever its result, so that both timing parts start ahead of it. A frozen
-# check reads both layouts whole and takes about 9 GB.
+# whatever its result. A timing run takes about 13 GB while its timing
+# sessions run, and a frozen check about 9 GB, since it reads both layouts
+# whole.
 parts=(
   "base-flow      8  5 -               ci-base-flow"
   "grade-flow     8  5 -               ci-grade-flow"
@@ -26,10 +31,10 @@ parts=(
   "spare-flow     8  5 eco-flow        ci-spare-flow"
   "base-timing    4 13 base-flow       ci-base-timing"
   "grade-timing   4 13 grade-flow      ci-grade-timing"
-  "base-checks    1  4 base-flow       ci-base-checks"
-  "function       4  8 ~grade-flow     ci-function"
-  "grade-checks   1  4 grade-flow      ci-grade-checks"
-  "spare-checks   2 11 spare-flow      ci-spare-checks"
+  "function       4  5 ~grade-flow     ci-function"
+  "base-checks    1  3 base-flow       ci-base-checks"
+  "grade-checks   1  3 grade-flow      ci-grade-checks"
+  "spare-checks   2 10 spare-flow      ci-spare-checks"
   "eco-frozen     1  9 eco-flow        ci-eco-frozen"
   "base-equiv     4  3 base-flow       ci-base-equivalence"
   "eco-equiv      4  3 eco-flow        ci-eco-equivalence"
@@ -89,6 +94,7 @@ while :; do
   done
 
   # parts that can start
+  blocked=0
   for name in "${order[@]}"; do
     [[ ${state[$name]} == waiting ]] || continue
     dependency=${after[$name]}
@@ -116,7 +122,11 @@ while :; do
       [[ $flow_busy -eq 0 ]] || continue
       flow_busy=1
     else
-      [[ ${cores[$name]} -le $free && ${memory[$name]} -le $free_memory ]] || continue
+      [[ $blocked -eq 0 ]] || continue
+      if [[ ${cores[$name]} -gt $free || ${memory[$name]} -gt $free_memory ]]; then
+        blocked=1
+        continue
+      fi
       free=$((free - cores[$name]))
       free_memory=$((free_memory - memory[$name]))
     fi

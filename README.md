@@ -29,8 +29,11 @@ Every own check, the views check and the equivalence check passed on that
 layout, and a metal-only trial on a scratch copy is recorded there too.
 `make signoff` now signs off the spare layout after the grade; its release
 run from a clean checkout is the open step of release 1.4. The patch
-`eco/errors_summary.patch` no longer creates `tb/nebo_vwr_tb.sv.orig`, and
-the grade's routed DEFs rebuilt from it equal release 1.3's byte for byte.
+`eco/errors_summary.patch` no longer creates `tb/nebo_vwr_tb.sv.orig`. In
+the CI dry runs from clean clones of d1aa1af and e372595, the placed and
+routed DEFs of release 1.1, the ECO and the grade equal those of release
+1.3's release run byte for byte, and the spare stage's DEF equals the
+working tree's, on which spare-so2 ran.
 
 **Release 1.3, commit 005076f: signed off.** Release 1.3 adds the 1.6 GHz
 grade, `nebo_vwr_1600`: release 1.2's function built again from its own
@@ -246,7 +249,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command, in parts that hold at most the machine's 15 cores and 40 GB together (`scripts/ci_parts.sh`). The four flows run one after another on 8 cores: release 1.1's flow at full size through detailed routing and the ECO stage, the 1.6 GHz grade's flow through its routed repair, the error summary ECO through its routed database, and the spare stage on that. Beside them and after them run sign-off's timing, routing and parasitics checks on both routed designs (4 cores each) with the own clock and crossing reports, the floorplan check and the early sign-off run on each placement (1 core), the ECO's frozen check, the spare stage's routing and frozen checks with the floorplan and scan check (2 cores), the equivalence check of each of the four netlists (4 cores), and the function part (4 cores): the testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case, every bench run at 0.625 ns, and the ECO's testbench through sign-off and at 0.625 ns |
+| `make ci` | the test command, in parts that hold at most the machine's 15 cores and 42 GB together (`scripts/ci_parts.sh`). The four flows run one after another on 8 cores: release 1.1's flow at full size through detailed routing and the ECO stage, the 1.6 GHz grade's flow through its routed repair, the error summary ECO through its routed database, and the spare stage on that. Beside them and after them run sign-off's timing, routing and parasitics checks on both routed designs (4 cores each) with the own clock and crossing reports, the floorplan check and the early sign-off run on each placement (1 core), the ECO's frozen check, the spare stage's routing and frozen checks with the floorplan and scan check (2 cores), the equivalence check of each of the four netlists (4 cores), and the function part (4 cores): the testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case, every bench run at 0.625 ns, and the ECO's testbench through sign-off and at 0.625 ns |
 | `make final` | synthesis to GDS, in `build/nebo_vwr/`; the ECO stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
 | `make views` | the hand-off views of the final database in `build/nebo_vwr/views/` (see `doc/integration.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check on the final netlist; then the same for the error summary ECO on that database (`make eco-signoff`), for the 1.6 GHz grade (`make grade-signoff`) and for the spare layout on the ECO (`make spare-signoff`) |
