@@ -159,6 +159,10 @@ All passed on the spare layout (``make spare-own-checks``):
   The farthest cells stand in the pin channels of the schedule columns
   (x about 65.5 and 204.2 um), which no grid group may enter.
 
+The layout picture of the spare layout is ``layout-spare.png`` and the map
+of its groups ``spares-1.4.png`` (``make spare-map``: grid groups red,
+channel groups blue).
+
 Views and equivalence
 ---------------------
 
@@ -167,3 +171,95 @@ FF). The spare layout's LEF equals release 1.2's byte for byte, and the
 harness gives port slacks within 0.9 ps of release 1.2's views at every
 corner (link receive hold at TT 24.6 against 25.5 ps is the largest
 difference). ``make spare-equivalence``: EQUIVALENT against the patched RTL.
+
+DRC draws
+---------
+
+The release draw (in spare-so2) and ``signoff run --only drc --seed N`` for
+N = 2 to 5, each with its own ``--out`` at ``-j 2``, on the spare layout of
+the working tree, all passed with only the stock rules (148,751, 153,541,
+152,046, 145,145 and 152,473 markers in 13 to 16 rules; 28 to 30 minutes a
+draw). Together they cover 305 of the 560 windows, and 1,128 of the 1,356
+spare cells lie in a drawn window; the rest of the die is not checked.
+
+Metal-only trial
+----------------
+
+``spare/trial.tcl`` ran on a scratch copy of the spare layout in
+``build/nebo_vwr_spare_trial`` (4 threads, 36 s)::
+
+    trial: net _041107_ from _116745_/Y to ports\[0\].receive_fifo.stage\[0\]\[3\]$_DFF_P_/D, setup slack 376.5 ps, hold slack 25.7 ps, through spare_g00_inv0 and spare_g00_inv1
+    trial: dont_touch set again on spare_g00_inv0, spare_g00_inv1 and spare_g00_low
+    trial: every cell and fill kept its master and place
+    trial: after the change, setup slack 344.9 ps and hold slack 36.8 ps at ports\[0\].receive_fifo.stage\[0\]\[3\]$_DFF_P_/D
+
+The net now runs from ``_116745_/Y`` through ``spare_g00_inv0`` and
+``spare_g00_inv1`` (new nets ``spare_g00_trial_a`` and ``spare_g00_trial_b``)
+to the register, and the group's tie net lost the two inverter inputs. The
+router routed those four nets with no violation and no antenna, and rerouted
+no other net. The two inverters cost the path 31.6 ps of setup slack and gave
+it 11.1 ps of hold.
+
+Sign-off's frozen, routing, equivalence and timing checks on the trial
+layout with ``signoff/nebo_vwr_spare_trial.toml`` (run spare-trial, ``-j 4``,
+40 minutes) all passed: frozen against the spare layout with
+``base_layers`` (the same cells in the same places, fill included), ports,
+pins, pin order, outline and clock tree, 0 changes each; nets_rerouted 4;
+equivalence with release 1.2's synthesized netlist (19,097 registers and 946
+outputs); routing with 0 violations, opens and shorts on 121,238 nets; slack
++45.5 ps setup and +8.6 ps hold, as the spare layout. Its goals check failed
+for want of the bench's and the placement's figures, which the locked goals
+name and the ``--only`` list had left out; the trial's own four goals read 0
+cells added, moved, removed and resized::
+
+    PASS  frozen       6 of 6 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 395 s
+    PASS  slack        42 of 42 items passed, 798 s
+    PASS  routing      6 of 6 items passed, 868 s
+    PASS  constrained  19 of 19 items passed, 2384 s
+    ERROR goals        4 of 7 items passed, 0 s
+            error bench_throughput_gbps: this run measured no figure bench_throughput_gbps; ...
+
+``make spare-trial`` now runs the placement and bench checks too.
+
+Landing check
+-------------
+
+The landing check now runs as parts (``scripts/ci_parts.sh``), each stating
+the cores and memory it takes at most, so that the parts together never hold
+more than the machine's 15 cores and 42 of its 47 GB. The spare stage runs
+after the ECO's flow, with sign-off's routing and frozen checks, the
+floorplan and scan check and the equivalence check on its routed DEF. Dry
+runs of ``.ci/run`` from clean clones with an empty HOME:
+
+=========  ==========================================================================
+Commit     Result
+=========  ==========================================================================
+694b792    stopped at the first input sum: the temporary file carried the process
+           number, and each recipe line has its own process (fixed in 6fab77e)
+6fab77e    stopped by hand: processes of the stopped run above still wrote into
+           the new clone's function folder, which sign-off then refused
+293d4e8    the spare frozen check (8.5 GB) was killed for want of memory while a
+           sign-off run of the trial ran beside the dry run; parts now state their
+           memory (6038abf)
+d1aa1af    every part passed but the spare checks, whose goals wanted the bench's
+           figures, and the timing runs at ``-j 3`` ran the two modes' constraint
+           audits one after the other (e372595: ``-j 4``, goals left to the whole
+           run)
+e372595    all 15 parts passed in 63 min 12 s; the grade's timing run started 26
+           minutes in, behind smaller parts that had taken its memory, and ended
+           last (a3af37e: parts start strictly in the order listed)
+=========  ==========================================================================
+
+Part times of the dry run of e372595: flows 3 min 15 s (release 1.1), 3 min
+20 s (grade), 1 min (ECO), 25 s (spare stage); timing runs 39 min 26 s and
+37 min 41 s; early runs with the floorplan check 15 min 11 s and 15 min
+56 s; function 25 min 31 s; spare checks 14 min 41 s (frozen 218 s, routing
+807 s in the earlier run); ECO frozen 3 min 15 s; each equivalence check
+under a minute.
+
+In the dry run of e372595 the DEFs of release 1.1 (``4_place``, ``6_route``,
+``6_eco``), the ECO (``eco_1_logic``, ``eco_2_route``) and the grade
+(``4_place``, ``6_route``, ``6_eco``) equal those of release 1.3's release
+run byte for byte, and its ``spare_1_route.def`` equals the working tree's,
+on which spare-so2 ran.

@@ -30,10 +30,10 @@ layout, and a metal-only trial on a scratch copy is recorded there too.
 `make signoff` now signs off the spare layout after the grade; its release
 run from a clean checkout is the open step of release 1.4. The patch
 `eco/errors_summary.patch` no longer creates `tb/nebo_vwr_tb.sv.orig`. In
-the CI dry runs from clean clones of d1aa1af and e372595, the placed and
-routed DEFs of release 1.1, the ECO and the grade equal those of release
-1.3's release run byte for byte, and the spare stage's DEF equals the
-working tree's, on which spare-so2 ran.
+the CI dry run from a clean clone of e372595, the placed and routed DEFs of
+release 1.1, the ECO and the grade equal those of release 1.3's release run
+byte for byte, and the spare stage's DEF equals the working tree's, on which
+spare-so2 ran.
 
 **Release 1.3, commit 005076f: signed off.** Release 1.3 adds the 1.6 GHz
 grade, `nebo_vwr_1600`: release 1.2's function built again from its own
@@ -110,7 +110,7 @@ itself.
 | Hold at every corner | no negative slack | +8.6 ps | +5.3 ps (a scan link at FF) | +8.6 ps | release-1.2; release-1.3 |
 | Router violations, opens, shorts | none | 0 | 0 | 0 | routing: release-1.2; release-1.3 |
 | LVS (opens, shorts, ports, wells) | none | none, 7 of 7 items | none, 7 of 7 items | none, 7 of 7 items | release-1.2; release-1.3 |
-| DRC | no rule that stock blocks keep | none (release draw and seeds 2 to 5, 305 of 560 windows) | none (release draw and seeds 2 to 5, 309 of 560 windows) | none (release draw; seeds 2 to 5 not yet run) | release-1.2; release-1.3 |
+| DRC | no rule that stock blocks keep | none (release draw and seeds 2 to 5, 305 of 560 windows) | none (release draw and seeds 2 to 5, 309 of 560 windows) | none (release draw and seeds 2 to 5, 305 of 560 windows, 1,128 of 1,356 spares in a drawn window) | release-1.2; release-1.3 |
 | Static IR drop | 2.5% per rail | 1.46% VDD, 1.57% VSS | 1.21% VDD, 1.63% VSS | 1.46% VDD, 1.57% VSS | release-1.2; release-1.3 |
 | Power | none set | 288.2 mW at TT on the workload | 307.5 mW at TT on the workload | 288.2 mW at TT on the workload (+0.03 mW) | release-1.2; release-1.3 |
 | Die area | at most 52,719 um2 | 52,719 um2 (270.81 x 194.67 um) | 52,719 um2, the same outline | 52,719 um2, the same outline | release-1.2; release-1.3 |
