@@ -892,7 +892,8 @@ copy of the spare layout in ``build/nebo_vwr_spare_trial``. It takes the first
 two-pin net between logic cells (hold buffers aside) within 8 um of a grid
 group's inverters that has at least 200 ps of setup and 20 ps of hold slack,
 passes it through the group's two inverters, and runs sign-off's frozen,
-routing, equivalence, timing and goals checks with
-``signoff/nebo_vwr_spare_trial.toml``. The trial is not released and leaves
-the spare layout unchanged.
+routing, equivalence, timing, placement, bench and goals checks with
+``signoff/nebo_vwr_spare_trial.toml`` (the locked goals want the bench's and
+the placement's figures). The trial is not released and leaves the spare
+layout unchanged.
 

@@ -20,7 +20,8 @@ grade-so2       grade, whole     +26.3      0       +8.2         none      0    
 release-1.3     whole, three     +40.2      0       +5.3         none      0           115,933
 spare-so1       spare, stopped   not kept   -       -            none      not run     117,898
 spare-so2       spare, whole     +45.5      0       +8.6         none      0           117,898
-spare-trial     trial, timing    see text   0       see text     none      not run     117,898
+spare-trial     trial, timing    +45.5      0       +8.6         none      not run     117,898
+spare-trial2    trial, timing    +45.5      0       +8.6         none      not run     117,898
 =============== ================ ========== ======= ============ ========= =========== ========================
 
 spare-so2, recorded in ``spare-1.4.rst``, is the whole sign-off run of the
@@ -30,7 +31,9 @@ the level's release run. spare-so1 was the same run on the first build,
 whose tie nets shared their names with the tie cells, which a netlist
 cannot hold; it was stopped after 9 minutes. spare-trial is the metal-only
 trial's run of sign-off's frozen, routing, equivalence, timing and goals
-checks on a scratch copy of the spare layout (``spare-1.4.rst``).
+checks on a scratch copy of the spare layout, whose goals check failed for
+want of the bench's and placement's figures; spare-trial2 added those checks
+and passed all 14 (``spare-1.4.rst``).
 
 release-1.3, recorded in ``release-1.3.rst``, is the release run of commit
 005076f: SIGNOFF PASS for release 1.1's rebuilt database, for the error

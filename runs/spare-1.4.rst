@@ -220,7 +220,20 @@ cells added, moved, removed and resized::
     ERROR goals        4 of 7 items passed, 0 s
             error bench_throughput_gbps: this run measured no figure bench_throughput_gbps; ...
 
-``make spare-trial`` now runs the placement and bench checks too.
+``make spare-trial`` now runs the placement and bench checks too. Its
+command on the same trial layout (run spare-trial2, ``-j 4``, 38 minutes)
+passed all 14 checks it ran, goals 7 of 7 (throughput 768, latency 16, die
+area 52,719 um2, and 0 cells added, moved, removed and resized)::
+
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  frozen       6 of 6 items passed, 205 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  bench        17 of 17 items passed, 586 s
+    PASS  slack        42 of 42 items passed, 841 s
+    PASS  routing      6 of 6 items passed, 920 s
+    PASS  constrained  19 of 19 items passed, 2243 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PARTIAL nebo_vwr-spare-trial (not signed off): 14 passed; not run: ...
 
 Landing check
 -------------
