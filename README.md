@@ -167,7 +167,8 @@ the spare map, the metal-only trial, the landing checks of the spare stage,
 and the specification section and integration notes.
 `signoff/pending` is empty.
 
-Open (none is a sign-off item), with figures from release-1.2 unless marked:
+Open, with figures from release-1.2 unless marked; only the first is a
+sign-off item:
 
 - Release 1.4 is not yet signed off: its release run (`make signoff` from a
   clean checkout, with `--record` writing the level's first rows in
@@ -177,6 +178,8 @@ Open (none is a sign-off item), with figures from release-1.2 unless marked:
 - The spare groups leave the cells in the pin channels of the schedule
   columns up to 26.0 um from a group (99th percentile 23.6 um over all
   standard cells), since no group may enter those channels (spare-so2).
+- The spare layout's DRC draws cover 305 of the 560 windows, and 228 of the
+  1,356 spares lie in no drawn window.
 
 - The grade's hold slack is 5.3 ps at FF on a scan link (release-1.3),
   against 8.6 ps in release 1.2. Its worst VSS drop was 2.12% on the trial
