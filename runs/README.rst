@@ -176,6 +176,6 @@ cores and memory they take at most and together hold no more than 15 cores
 and 42 GB; ``spare-1.4.rst`` lists its dry runs. The dry run of e372595 from
 a clean clone passed all 15 parts in 63 min 12 s, with the grade's timing
 run started 26 minutes in behind smaller parts; a3af37e starts the parts
-strictly in order, which puts both timing runs ahead and brings the run to
-about 45 minutes by the part times of that dry run.
+strictly in order, which puts both timing runs ahead, and the dry run of
+6683efc (that code) passed all 15 parts in 44 min 1 s.
 

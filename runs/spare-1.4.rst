@@ -262,14 +262,17 @@ d1aa1af    every part passed but the spare checks, whose goals wanted the bench'
 e372595    all 15 parts passed in 63 min 12 s; the grade's timing run started 26
            minutes in, behind smaller parts that had taken its memory, and ended
            last (a3af37e: parts start strictly in the order listed)
+6683efc    all 15 parts passed in 44 min 1 s (the code of a3af37e; later commits
+           change documents and run records only)
 =========  ==========================================================================
 
-Part times of the dry run of e372595: flows 3 min 15 s (release 1.1), 3 min
-20 s (grade), 1 min (ECO), 25 s (spare stage); timing runs 39 min 26 s and
-37 min 41 s; early runs with the floorplan check 15 min 11 s and 15 min
-56 s; function 25 min 31 s; spare checks 14 min 41 s (frozen 218 s, routing
-807 s in the earlier run); ECO frozen 3 min 15 s; each equivalence check
-under a minute.
+Part times of the dry run of 6683efc: flows 2 min 35 s (release 1.1),
+3 min 5 s (grade), 50 s (ECO), 20 s (spare stage); timing runs 37 min 16 s
+(release 1.1) and 37 min 11 s (grade), started as soon as their flows ended
+and holding the longest step, the constraint audits of both modes side by
+side; early runs with the floorplan check 14 min 10 s and 14 min; function
+21 min 6 s; spare checks 13 min 21 s; ECO frozen 3 min 30 s; each
+equivalence check under a minute.
 
 In the dry run of e372595 the DEFs of release 1.1 (``4_place``, ``6_route``,
 ``6_eco``), the ECO (``eco_1_logic``, ``eco_2_route``) and the grade

@@ -274,7 +274,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 `make ci` (`scripts/ci_parts.sh`) starts each part when the parts it reads from
 have passed and its cores and memory are free, writes each part's log under `build/ci/`,
 prints the log when the part ends, and ends with the wall time and cores of
-each part. The run fails when any part fails or is skipped. Stage
+each part. The run fails when any part fails or is skipped. A dry run from a
+clean clone of 6683efc passed all 15 parts in 44 min 1 s
+(`runs/spare-1.4.rst`). Stage
 times are given in `runs/README.rst`.
 
 `build/` is best made a link to a scratch folder before the first build.
