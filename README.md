@@ -50,8 +50,10 @@ equivalence check. Sign-off printed **SIGNOFF PASS** for all three:
 lock, antenna, rebuilt, levels, faults and record were not applicable, and
 frozen for `nebo_vwr`. Every own check, the views checks and the
 equivalence checks passed, and make ended with status 0 after 152 min. The
-grade's trials are in `runs/grade-1.6.rst`. Later commits touch documents,
-run records and a comment in the Makefile only.
+grade's trials are in `runs/grade-1.6.rst`. The commits after it add release
+1.4's spare level, its checks and the landing check's parts; the patch lost
+its stray hunk, and the routed DEFs of release 1.1, 1.2 and 1.3 built from
+them are unchanged (dry run of e372595).
 
 Release 1.2 (commit 6cf2a72) is release 1.1 with
 one functional ECO: ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 report
