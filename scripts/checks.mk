@@ -79,6 +79,38 @@ reset-xcheck:
 	$(call own_simulation,$(CHECKS_DIR)/reset_xcheck.f,reset_xcheck_tb,1,$(CHECKS_DIR)/reset_xcheck.log); \
 	    status=$$?; grep -E "^(all|line|trc|presetn|reset X)|ERROR" $(CHECKS_DIR)/reset_xcheck.log; exit $$status
 
+# the same sequences on a synthesized netlist
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+# have the same functions, so they are taken from copies of those models with
+# the suffix renamed, which are written into the checks folder on every run.
+RESET_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+RESET_NETLIST_DIR ?= $(CHECKS_DIR)/reset_xcheck_netlist
+RESET_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RESET_CELL_MODELS ?= $(addprefix $(RESET_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+    OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+reset_summary = ^(all resets together|line_rst_n alone|trc_rst_n alone|presetn alone): no output unknown$$
+
+.PHONY: reset-xcheck-netlist reset-xcheck-netlist-self-test
+
+reset-xcheck-netlist:
+	mkdir -p $(RESET_NETLIST_DIR)
+	for file in $(RESET_NETLIST) $(RESET_CELL_MODELS) $(MACRO_MODELS); do \
+	    test -f $$file || { echo "ERROR: missing $$file"; exit 2; }; \
+	done
+	for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(RESET_CELL_MODELS) \
+	        > $(RESET_NETLIST_DIR)/cells_$$vt.v || exit 2; \
+	done
+	printf '%s\n' $(abspath $(RESET_CELL_MODELS) $(RESET_NETLIST_DIR)/cells_L.v $(RESET_NETLIST_DIR)/cells_SL.v \
+	    $(MACRO_MODELS) $(RESET_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv) > $(RESET_NETLIST_DIR)/files.f
+	$(call own_netlist_simulation,$(RESET_NETLIST_DIR)/files.f,reset_xcheck_tb,1,$(RESET_NETLIST_DIR)/simulation.log); \
+	    status=$$?; log=$(RESET_NETLIST_DIR)/simulation.log; \
+	    grep -E "^(all|line|trc|presetn|reset X)|ERROR" $$log; \
+	    if [ $$status -eq 0 ] && [ $$(grep -cE "$(reset_summary)" $$log) -eq 4 ] \
+	        && grep -q "^reset X check: PASS" $$log; then exit 0; fi; \
+	    if [ $$status -eq 1 ] && grep -q "reset X check: FAIL" $$log; then exit 1; fi; \
+	    echo "ERROR: the simulation ended with status $$status without the summary of four sequences"; exit 2
+
 # each check seen to fail on its own bad input
 check-floorplan-self-test:
 	$(PYTHON_EXE) scripts/check_floorplan.py --self-test
@@ -121,6 +153,21 @@ reset-xcheck-self-test:
 	$(call own_simulation,$(CHECKS_DIR)/reset_case.f,reset_xcheck_tb,1,$(CHECKS_DIR)/reset_case.log); \
 	    status=$$?; grep -E "pslverr|reset X" $(CHECKS_DIR)/reset_case.log; \
 	    test $$status -eq 1 && echo "self-test passed: the unreset error flag fails the reset check"
+
+# release 1.1's RTL, synthesized in a folder of its own, and a missing netlist
+RESET_OLD_BUILD_DIR ?= build/xcheck_old
+
+reset-xcheck-netlist-self-test:
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) synth BUILD_DIR=$(RESET_OLD_BUILD_DIR)
+	$(MAKE) reset-xcheck-netlist RESET_NETLIST=$(RESET_OLD_BUILD_DIR)/synth/$(DESIGN).v \
+	    RESET_NETLIST_DIR=$(CHECKS_DIR)/reset_netlist_old; \
+	    test $$? -ne 0 && grep -q "reset X check: FAIL" $(CHECKS_DIR)/reset_netlist_old/simulation.log \
+	    && echo "self-test passed: the sequencer of release 1.1 leaves the netlist's outputs unknown"
+	$(MAKE) reset-xcheck-netlist RESET_NETLIST=$(CHECKS_DIR)/missing.v RESET_NETLIST_DIR=$(CHECKS_DIR)/reset_netlist_missing \
+	    > $(CHECKS_DIR)/reset_netlist_missing.out 2>&1; \
+	    test $$? -ne 0 && grep -q "ERROR: missing" $(CHECKS_DIR)/reset_netlist_missing.out \
+	    && echo "self-test passed: a missing netlist fails the netlist reset check"
 
 # hold buffers by the class of endpoint that they serve, on 5_cts.def, 6_route.def or 7_final.def
 HOLD_DEF ?= $(ROUTED_DEF)
