@@ -12,9 +12,9 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
-include eco/eco.mk
+include repair/repair.mk
+include repair/bench.mk
 include grade/grade.mk
-include spare/spare.mk
 
 .PHONY: all ci ci-function ci-base-flow ci-base-checks ci-base-equivalence ci-base-timing model signoff early \
     power-sources picture self-tests
@@ -34,22 +34,21 @@ early: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/7_final.png
 
 self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-test reset-xcheck-self-test hold-buffers-self-test \
-    equivalence-self-test slot-history-case-self-test unit-area-self-test spare-report-self-test slack-compare-self-test
+    equivalence-self-test slot-history-case-self-test unit-area-self-test reset-xcheck-netlist-self-test
 	python3 model/vwr_model.py --self-test
 
 # every level from a clean checkout to GDS, then the command and the own checks
 SIGNOFF_JOBS ?= 8
 
 # The own checks run after sign-off whatever its verdict, and the target
-# fails when any part does.
-# Release 1.1's database is signed off first, then the ECO on it, the
-# 1.6 GHz grade from its own synthesis and the spare cells on the ECO.
+# fails when any part does. Release 1.1's database is signed off first, as
+# the level of the frozen RTL, then the two levels of the repaired function:
+# the 1.5 GHz database and the 1.6 GHz grade, each from its own synthesis.
 signoff: final views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
-	    $(MAKE) eco-signoff || status=1; \
+	    $(MAKE) repair-signoff || status=1; \
 	    $(MAKE) grade-signoff || status=1; \
-	    $(MAKE) spare-signoff || status=1; \
 	    exit $$status
 
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
@@ -66,9 +65,9 @@ ci-function:
 	$(MAKE) self-tests
 	$(MAKE) slot-history-case
 	$(MAKE) bench-periods BENCH_DIR=$(CI_DIR)/bench_periods
-	$(MAKE) ci-eco-function
+	$(MAKE) ci-repair-function
 
-ci-base-flow: eco eco-source
+ci-base-flow: eco
 
 ci-base-checks:
 	$(MAKE) check-floorplan

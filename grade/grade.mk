@@ -1,7 +1,6 @@
-# 1.6 GHz grade: release 1.2's function (the frozen RTL with the error
-# summary patch), built again from its own synthesis at clk_line 0.625 ns on
-# the 1.5 GHz outline and pins, with the 1.5 GHz stage scripts and the
-# settings of grade/settings.mk
+# 1.6 GHz grade: the repaired function (repair/repair.mk), built from its
+# own synthesis at clk_line 0.625 ns on the 1.5 GHz outline and pins, with
+# the 1.5 GHz stage scripts and the settings of grade/settings.mk
 
 GRADE_DIR := build/nebo_vwr_1600
 GRADE_SOURCE := $(GRADE_DIR)/src
@@ -21,23 +20,13 @@ GRADE_MAKE = $(MAKE) $(GRADE_FLOW)
 
 grade-source: $(GRADE_SOURCE)/design.json
 
-GRADE_SOURCE_INPUTS = $(ECO_PATCH) $(RTL_FILES) design.json grade/design_json.py \
-    $(sort $(wildcard tb/*.sv tb/cells/*.v tb/macros/*.sv model/*.py))
-
 $(GRADE_SUMS)/source.sum: FORCE
 	@mkdir -p $(@D)
-	@(cat $(GRADE_SOURCE_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new.$$$$; \
+	@(cat $(PATCHED_INPUTS); echo "$(GRADE_PERIOD_NS)") | md5sum > $@.new.$$$$; \
 	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
-# the patched RTL, model and testbench in a copy of the frozen sources, as
-# for the ECO, with the grade's period and paths in its design.json
 $(GRADE_SOURCE)/design.json: $(GRADE_SUMS)/source.sum
-	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_SOURCE)
-	cp -r rtl tb model design.json $(GRADE_SOURCE)/
-	patch -p1 -s -d $(GRADE_SOURCE) < $(ECO_PATCH)
-	$(PYTHON_EXE) grade/design_json.py $@ --period-ns $(GRADE_PERIOD_NS) \
-	    --from-source $(ECO_SOURCE) --to-source $(GRADE_SOURCE) --note-key comment
+	$(call patched_source,$(GRADE_SOURCE),$(GRADE_PERIOD_NS))
 
 grade-synth: grade-source
 	$(GRADE_MAKE) synth
@@ -55,7 +44,7 @@ grade-final: grade-source
 GRADE_CHECKS = RESET_FILES="$(GRADE_RTL) $(sort $(wildcard tb/cells/*.v tb/cells/*.sv)) $(MACRO_MODELS)" \
     TIMING_SPEF_SS=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef TIMING_SPEF_TT=$(GRADE_SIGNOFF_DIR)/parasitics/TT.spef \
     TIMING_SPEF_FF=$(GRADE_SIGNOFF_DIR)/parasitics/FF.spef
-GRADE_FLOORPLAN = FLOORPLAN_MAX_UTILIZATION=58 FLOORPLAN_OUTLINE_DEF=$(ECO_DIR)/7_final.def
+GRADE_FLOORPLAN = FLOORPLAN_MAX_UTILIZATION=58 FLOORPLAN_OUTLINE_DEF=$(REFERENCE_DEF)
 GRADE_EQUIVALENCE = EQUIVALENCE_RTL="$(GRADE_RTL)" EQUIVALENCE_STAGES=$(GRADE_DIR)/synth/stages
 
 # sign-off of the grade's layout, then the own checks, the views and equivalence on it
@@ -65,7 +54,7 @@ grade-signoff: grade-final
 	    exit $$status
 
 grade-own-checks:
-	$(GRADE_MAKE) -k own-checks unit-area $(GRADE_CHECKS) $(GRADE_FLOORPLAN) TX_REGISTER_LIMIT_PS=10
+	$(GRADE_MAKE) -k own-checks unit-area reset-xcheck-netlist $(GRADE_CHECKS) $(GRADE_FLOORPLAN) TX_REGISTER_LIMIT_PS=10
 
 grade-views: grade-final
 	$(GRADE_MAKE) views -o $(GRADE_DIR)/$(DESIGN).gds

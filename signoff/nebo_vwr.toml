@@ -46,7 +46,7 @@ reason = "asynchronous resets, asserted at once and released through their synch
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
-reason = "registers are word aligned, so the byte address bits are ignored; the APB slave starts each access at the setup phase and ends it with pready, so penable adds nothing it needs"
+reason = "registers are word aligned, so the byte address bits are ignored; the APB slave takes each access on psel and ends it with pready, so penable adds nothing it needs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,7 +7,7 @@ patience = 3
 layout = "build/nebo_vwr_1600/7_final.def"
 stream = "build/nebo_vwr_1600/nebo_vwr.gds"
 netlist = "build/nebo_vwr_1600/synth/nebo_vwr.v"
-start = "build/nebo_vwr_eco/7_final.def"
+start = "build/nebo_vwr/7_final.def"
 
 [files]
 synth = "$netlist"
@@ -48,7 +48,7 @@ reason = "asynchronous resets, asserted at once and released through their synch
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
-reason = "registers are word aligned, so the byte address bits are ignored; the APB slave starts each access at the setup phase and ends it with pready, so penable adds nothing it needs"
+reason = "registers are word aligned, so the byte address bits are ignored; the APB slave takes each access on psel and ends it with pready, so penable adds nothing it needs"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,7 +67,7 @@ from = ["registers.u_config_ctrl.response_error", "registers.u_config_ctrl.respo
 to = ["registers.u_apb_slave.pslverr", "registers.u_apb_slave.prdata"]
 reason = "the answer is held from before the acknowledge rises until the request falls, and is loaded on the synchronized acknowledge"
 
-# the grade fits release 1.2's footprint: outline, pins and pin order of its final DEF
+# the grade fits release 1.2's footprint: outline, pins and pin order of release 1.1's final DEF, which release 1.2 kept
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]
