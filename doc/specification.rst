@@ -242,25 +242,38 @@ Step  What happens                                                         clk_l
 ===== ==================================================================== ==================
 1     The synchronizer clears at once. Two more clk_line flops without      2
       asynchronous clear retime the assertion before any synchronous use.
-2     The line, half and quarter logic enters synchronous reset.            next edge of each
-3     The dividers stop in the state in which both divided clocks are low,  up to 3, then 2
-      and stay there for two clk_line cycles.
-4     The dividers run again while the three domains stay in reset.         while the pin is
+2     The sequencer goes to its reset state, and the line, half and         1 to 3, then the
+      quarter logic enter synchronous reset. A hold in progress runs to     next edge of each
+      its end first.
+3     The dividers run while the three domains stay in reset.               while the pin is
                                                                             low
-5     After the pin rises, the synchronizer and the retiming flops pass     4
+4     After the pin rises, the synchronizer and the retiming flops pass     4
       the release.
-6     A counter holds the domains in reset for eight clk_quarter cycles.    32
-7     The domains leave reset together at the next edge on which clk_half   up to 4
-      and clk_quarter both rise.
+5     The dividers stop in the state in which both divided clocks are low,  4
+      and stay there for three clk_line cycles (the hold).
+6     The dividers run again. A counter holds the domains in reset for      33
+      eight clk_quarter cycles, and they leave reset together on the next
+      rising clk_quarter edge, which is also a rising clk_half edge.
 ===== ==================================================================== ==================
 
 The retiming flops keep a reset that is asserted at any instant from reaching
 the divider flops' synchronous logic, so no divided pulse is cut short. The
-release comes at most 40 clk_line cycles after the pin rises, within the 48
-that the interface chapter allows. The minimum assertion of four clk_line
-cycles covers the synchronizer and the two retiming flops, so the sequence
-runs in full even when the pin rises at once. The counter of step 6 starts
-only after step 3 has ended.
+release comes on the 41st rising clk_line edge after the pin rises. The hold
+brings the dividers and their clk_line copy into step from any state, and it
+always runs its three cycles, because a shorter hold can shorten a low
+clk_quarter phase.
+
+The sequencer leaves any state for its reset state once the retimed reset has
+been low on three rising edges in a row. A hold begins only on an edge on
+which the retimed reset is high, so a hold that is in progress at the
+assertion has run its three cycles by then. A pin that is low for the minimum
+of four clk_line cycles keeps the retimed reset low on six edges in a row (the
+third to the eighth after the assertion), so the sequencer is in its reset
+state from the fifth edge after the assertion at the latest, whatever state it
+started from, the unknown state at power-up included, and the sequence then
+runs in full from the release. The sequencer's flops have no reset of their
+own. The reset resolves them through this rule, also in a four-state
+simulation of the netlist.
 
 During the sequence the transmit output registers are in reset and send idle
 words, the receivers ignore their pins and the APB slave ends every access
@@ -283,6 +296,12 @@ same L and fills. The pclk side of each handshake returns to idle. An access
 that starts after ``presetn`` waits, with ``pready`` low, until the line group
 has dropped its side of any earlier request. The minimum of two pclk cycles is
 the synchronizer's release.
+
+The APB slave takes the address, direction and data of an access from the
+bus on the edge after the setup phase, and only with ``psel`` high. Its state
+machine sees ``presetn`` two pclk edges after the pin falls, and a master in
+reset drives ``psel`` low, so an access that ``presetn`` interrupts before its
+access phase is dropped and the idle bus is never taken as an access.
 
 The resets act independently. ``line_rst_n`` alone clears L, the fills and
 the line group's copies of the enables. The APB slave sees the line group in
@@ -574,12 +593,13 @@ Error summary ECO
 -----------------
 
 Release 1.2 adds the ERRORS bits of ``STATUS`` and ``PORT_STATUS`` to the
-signed-off release 1.1 as a functional ECO. The RTL, constraints and flow of
-release 1.1 stay as they are, so ``make`` rebuilds its routed database byte
-for byte. The RTL, model and testbench change is the patch
-``eco/errors_summary.patch``, which ``make eco-source`` applies to a copy in
-``build/nebo_vwr_eco/src``. That copy is synthesized only as the reference of
-sign-off and the equivalence check.
+signed-off release 1.1 as a functional ECO. Its patch is part of the repaired
+function's source, and its layout stages run at commit 7e4ba69 (section
+Repaired function). The RTL, constraints and flow of release 1.1 stay as they
+are, so ``make`` rebuilds its routed database byte for byte. The RTL, model
+and testbench change is the patch ``eco/errors_summary.patch``, which ``make
+eco-source`` applies to a copy in ``build/nebo_vwr_eco/src``. That copy is
+synthesized only as the reference of sign-off and the equivalence check.
 
 Logic
 ~~~~~
@@ -658,17 +678,69 @@ against 16,595 um2), 0.04 mW at TT on the workload, and 0.12 points of SLVT
 share (11.55%). Setup and hold slack stay those of release 1.1's worst paths
 (+45.5 and +8.6 ps).
 
+Repaired function
+-----------------
+
+Release 1.5 repairs three faults of release 1.2's function and lays the
+repaired function out at both clock grades. The RTL, model and testbench
+change is the patch ``repair/function.patch``, which applies after
+``eco/errors_summary.patch`` to each level's copy of the frozen sources
+(``repair/repair.mk``). Release 1.1's level ``nebo_vwr`` keeps the frozen RTL
+and its faults, and its DEFs are unchanged.
+
+================================= ============================================ ===================================
+Fault                             Repair                                       Test
+================================= ============================================ ===================================
+``presetn`` after a setup phase   The APB slave takes the access's fields and  bench, ``presetn`` between the
+turned the idle bus into an       raises its request only with ``psel`` high,  setup and the access phase with
+access of the line group          and returns to idle when ``psel`` falls      random values on the idle bus
+                                  before the request
+A line reset of four clk_line     The sequencer goes to its reset state once   unit bench of ``clock_gen`` from
+cycles could leave the line       the retimed reset has been low on three      the failing start states, the
+domain unreset from some          edges in a row (section Resets)              power-up run of the bench, and
+power-up states                                                                the reset X check on the netlist
+A ``PORT_CTRL`` write that set    A fill change is refused only while the      the bench at DEPTH 8
+the enable of a stopped side      side runs or stays enabled
+with a new fill was refused
+================================= ============================================ ===================================
+
+Two levels carry the repaired function. Each is a full implementation from
+its own synthesis with the flow's stage scripts, in release 1.2's outline,
+pins and pin order, which sign-off's frozen check holds against release
+1.1's final DEF (release 1.2 kept them).
+
+================== ========== ======================== ==========================================
+Level              clk_line   Build folder             Settings
+================== ========== ======================== ==========================================
+``nebo_vwr_1500``  1.5 GHz    ``build/nebo_vwr_1500``  ``repair/settings.mk``: the 1.5 GHz values,
+                                                       with the pins from the pin table
+``nebo_vwr_1600``  1.6 GHz    ``build/nebo_vwr_1600``  ``grade/settings.mk`` (section 1.6 GHz
+                                                       grade)
+================== ========== ======================== ==========================================
+
+``nebo_vwr_1500`` is the 1.5 GHz database. The repair changes logic in the
+clock generator's reset sequencer, the APB slave and the configuration
+controller, spread over the register block and the clock generator, and the
+flow runs from synthesis to GDS in about six minutes, so the repaired function
+is laid out by a new run rather than by an ECO on release 1.2's routed
+database. The error summary ECO's stages (``eco/insert.tcl``,
+``eco/route.tcl``, ``eco/final.tcl``, ``eco/eco.mk``) and the spare stage with
+its metal-only trial (``spare/``) work on release 1.2's routed database, which
+no delivered level uses. They are kept in the tree, outside the build and the
+landing check, and run at commit 7e4ba69.
+
 1.6 GHz grade
 -------------
 
-The 1.6 GHz grade, level ``nebo_vwr_1600``, is release 1.2's function built
-again with clk_line at 1.6 GHz in release 1.2's footprint, so that a board can
-take either grade. It is a full implementation from its own synthesis, not an
-ECO. Its source is a patched copy of the frozen sources, as for the ECO:
-``make grade-source`` copies ``rtl/``, the testbench and the model into
-``build/nebo_vwr_1600/src``, applies ``eco/errors_summary.patch`` and writes
-the copy's ``design.json`` with ``grade/design_json.py``, which sets the
-clk_line period to 0.625 ns and points every path at the grade's copy. The
+The 1.6 GHz grade, level ``nebo_vwr_1600``, is the repaired function (section
+Repaired function) built with clk_line at 1.6 GHz in release 1.2's footprint,
+so that a board can take either grade. It is a full implementation from its
+own synthesis, not an ECO. Its source is a patched copy of the frozen
+sources: ``make grade-source`` copies ``rtl/``, the testbench and the model
+into ``build/nebo_vwr_1600/src``, applies ``eco/errors_summary.patch`` and
+``repair/function.patch`` and writes the copy's ``design.json`` with
+``grade/design_json.py``, which sets the clk_line period to 0.625 ns and
+points every path at the grade's copy. The
 testbench, coverage, mutants and the gate-level runs of sign-off therefore run
 at the grade's period on the grade's netlist.
 
@@ -784,13 +856,15 @@ Spare cells
 -----------
 
 Release 1.4, level ``nebo_vwr-spare``, is release 1.2's routed database with
-spare cells added, so that a late change can be made in metal alone. It is the
-1.5 GHz tape-out database. The function, constraints and limits are release
-1.2's, and its design is release 1.2's patched copy. The spares are added by
-one stage on release 1.2's checkpoint ``eco_2_route`` (``spare/insert.tcl``,
-``make spare-stage``), which moves, removes and resizes no cell, and the final
-stage writes the netlist, DEF and GDS into ``build/nebo_vwr_spare``. Release
-1.1, 1.2 and 1.3 are built as before.
+spare cells added, so that a late change can be made in metal alone. It was
+not released, since the repaired function replaces release 1.2's database, and
+its stage runs at commit 7e4ba69 (section Repaired function). The function,
+constraints and limits are release 1.2's, and its design is release 1.2's
+patched copy. The spares are added by one stage on release 1.2's checkpoint
+``eco_2_route`` (``spare/insert.tcl``, ``make spare-stage``), which moves,
+removes and resizes no cell, and the final stage writes the netlist, DEF and
+GDS into ``build/nebo_vwr_spare``. Release 1.1, 1.2 and 1.3 are built as
+before.
 
 Groups
 ~~~~~~
