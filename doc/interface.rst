@@ -12,7 +12,9 @@ Ports
 Port                    Width  Dir   Clock       Function
 ======================= ====== ===== =========== ====================================
 ``clk_line``            1      in                line clock, 1.5 GHz
-``clk_trc``             1      in                trace clock, 1.0 GHz, asynchronous
+``clk_trc``             1      in                trace clock, 1.0 GHz, asynchronous;
+                                                 may be stopped, since only the
+                                                 trace stages need it
 ``pclk``                1      in                APB clock, 100 MHz, asynchronous
 ``line_rst_n``          1      in    async       line group reset, active low
 ``trc_rst_n``           1      in    async       trace reset, active low
@@ -155,7 +157,7 @@ counted as a parity error. Inside a frame it sends a zero slot, so that the
 frame keeps its length. Outside a frame it is taken as free, so a frame whose
 frame-start entry has bad parity is not sent at all, and its other entries are
 ignored. A free entry inside a frame also sends a zero slot, and counts a
-schedule error.
+schedule error. An entry counts at most one schedule error.
 
 Outside a frame, a valid entry with frame start set opens a frame if the
 transmitter used the entry before it outside a frame and that entry was free
@@ -227,7 +229,13 @@ A transmit fill of f adds 2f cycles.
 
 A new L takes effect when the position next returns to 0 under the old L, so
 the first design cycle of the new L starts 2L cycles (old L) after the last
-start of position 0. A testbench can also find the phase from any frame sent,
+start of position 0. A ``CYCLE_LEN`` write is decided on a clk_quarter edge
+like a read (section Error summary). Position 0 starts on a rising
+clk_quarter edge 18 clk_line cycles before the first word of entry 0 is at the
+transmit pins, and a write decided on that edge takes effect one design cycle
+later. A transmitter enabled before the new L takes effect runs with the old
+L, so software waits 2L clk_line cycles of the old L after the write before it
+sets a transmit enable. A testbench can also find the phase from any frame sent,
 whose header is at the pins in the cycle before the first word of its
 frame-start entry.
 
@@ -253,7 +261,31 @@ takes effect at a frame boundary.
 - A transmitter that is enabled starts at the next usable frame-start entry.
 - A transmitter that is disabled in a frame finishes that frame with its CRC
   word, then sends idle words. A frame-start entry that it reads after the
-  enable is cleared opens no frame and counts no schedule error.
+  enable is cleared opens no frame and counts no schedule error. It checks
+  the parity of every entry up to the one that carries its last CRC word.
+- An enable written while a disabled transmitter is still finishing its frame
+  keeps it running when it is in effect for the entry that carries the
+  frame's CRC word, and otherwise starts it again as after any stop. Either
+  way its next frame opens at a usable frame-start entry.
+
+A write to ``PORT_CTRL`` is decided on a clk_quarter edge like a read
+(section Error summary). Counting the clk_line cycle that starts at that edge
+as cycle D, a new enable or disable is in effect as follows. A port's clocks
+run while either of its sides is enabled or running, and for four clk_line
+cycles after the last side stops.
+
+================== ==================================================================
+Change             In effect for
+================== ==================================================================
+receive enable     a mark at the receive pins in cycle D + 3 or later, or D + 1 or
+                   later while the port's clocks run
+receive disable    a mark at the receive pins in cycle D - 1 or later
+transmit enable    the entries whose first word is at the transmit pins in cycle
+                   D + 16 or later, or D + 14 or later while the port's clocks run;
+                   the first of them is the first entry that the transmitter uses
+transmit disable   the entries whose first word is at the transmit pins in cycle
+                   D + 12 or later
+================== ==================================================================
 
 A stopped port is held in synchronous reset, so it is out of frame and its
 FIFOs are empty. Its line and half clock gates then close. A port that starts
@@ -305,23 +337,24 @@ Offset   Name              Access Function
                                   bit 2 receiver in frame, bit 3 ERRORS: an
                                   error counter of port p is non-zero (added
                                   in release 1.2)
-0x08     RX_SLOTS          RC     slots written into the buffer, 32 bits,
+0x08     RX_SLOTS          WC     slots written into the buffer, 32 bits,
                                   wrapping
-0x0C     TX_SLOTS          RC     slots sent, zero slots included, 32 bits,
+0x0C     TX_SLOTS          WC     slots sent, zero slots included, 32 bits,
                                   wrapping
-0x10     HEADER_ERRORS     RC     16 bits, saturating
-0x14     CRC_ERRORS        RC     16 bits, saturating
-0x18     FRAME_ERRORS      RC     16 bits, saturating
-0x1C     PARITY_ERRORS     RC     16 bits, saturating
-0x20     CONFLICTS         RC     16 bits, saturating
-0x24     SCHEDULE_ERRORS   RC     16 bits, saturating
-0x28     TX_FRAMES         RC     frames sent, counted at the header, 32 bits,
+0x10     HEADER_ERRORS     WC     16 bits, saturating
+0x14     CRC_ERRORS        WC     16 bits, saturating
+0x18     FRAME_ERRORS      WC     16 bits, saturating
+0x1C     PARITY_ERRORS     WC     16 bits, saturating
+0x20     CONFLICTS         WC     16 bits, saturating
+0x24     SCHEDULE_ERRORS   WC     16 bits, saturating
+0x28     TX_FRAMES         WC     frames sent, counted at the header, 32 bits,
                                   wrapping
 ======== ================= ====== =============================================
 
-RC counters are read as one value taken at one instant in the line group.
-A write of any value clears the counter. When an event and a clearing write
-meet in one cycle, the counter reads zero afterwards.
+The counters (access WC) are read as one value taken at one instant between
+the read's deciding edge and its answer, and a read leaves the value. A write
+of any value clears the counter. When an event and a clearing write meet in
+one cycle, the counter reads zero afterwards.
 
 A write to ``PORT_CTRL`` that changes ``RX_FILL`` while the receiver runs or
 stays enabled, or ``TX_FILL`` while the transmitter runs or stays enabled, or
@@ -350,8 +383,9 @@ every counter behind it has been cleared. Release 1.1 reads both bits as zero.
 The line group decides a read of ``STATUS`` or ``PORT_STATUS`` on a rising
 clk_quarter edge, the deciding edge. This is the fourth rising clk_quarter
 edge after the rising pclk edge on which the APB slave raises its request,
-which is the second rising pclk edge of the transfer when no earlier answer is
-still being withdrawn. A request that rises close to a rising clk_quarter
+which is the rising pclk edge that samples the transfer's first access cycle
+(``psel`` and ``penable`` high) when no earlier answer is still being
+withdrawn. A request that rises close to a rising clk_quarter
 edge may be taken one edge later by its synchronizer, so in silicon the
 deciding edge can also be the fifth. The ERRORS bits are taken on the rising clk_line edge
 one clk_line cycle before the deciding edge, so they show every counter as it
@@ -373,12 +407,22 @@ t changes its counter on the edge that starts cycle t + 3. A parity or schedule
 error of an entry whose first word is at the transmit pins in cycle t, at
 ``TX_FILL`` 0, changes its counter on the edge that starts cycle t - 8, and a
 conflict on the edge that starts cycle t - 6. This holds for entries that send
-nothing as well, at the cycle where their first word would be. With pclk at
+nothing as well, at the cycle where their first word would be. A fill does not
+move these edges; t is the cycle at fill 0.
+
+In the same numbering, ``RX_SLOTS`` counts a slot on the edge that starts
+cycle t + 7 or t + 8, whichever starts a clk_half cycle, where t is the cycle
+in which the slot's last word is at the receive pins, and a receive fill of f
+adds 2f cycles. ``TX_SLOTS`` counts an entry on the edge that starts cycle
+t + 2, where t is the cycle in which the entry's first word is at the transmit
+pins, and ``TX_FRAMES`` counts a frame on the edge that starts the cycle after
+its header is at the transmit pins. Both therefore move with the transmit
+fill. With pclk at
 100 MHz and clk_line at 1.5 GHz or faster, an answer is always withdrawn
 before the next transfer raises its request. Only the first access to the line
 group after ``presetn`` rises can have its request delayed. That request can
-rise on the second rising pclk edge of the transfer or on any of the next
-four, because the APB slave leaves reset through its synchronizer and an access
+rise on the rising pclk edge that samples the transfer's first access cycle
+or on any of the next four, because the APB slave leaves reset through its synchronizer and an access
 in flight at ``presetn`` may still be withdrawing its answer. The read is then
 decided on the fourth rising clk_quarter edge after one of these five pclk
 edges, and it may or may not see a counter change that some of those deciding
@@ -401,7 +445,12 @@ Reset          Minimum length   Effect
                                 counters clear. Transmitters send idle words
                                 from the fifth rising clk_line edge after the
                                 assertion, and receivers ignore their pins. The slot
-                                buffers and schedules keep their contents.
+                                buffers and schedules keep their contents. A slot
+                                whose last word is at the receive pins in cycle t
+                                is written when ``line_rst_n`` falls in cycle t or
+                                later, and not written when it falls in cycle
+                                t - 3 or earlier. When it falls in cycle t - 2 or
+                                t - 1 the slot may or may not be written.
                                 After release the line group stays in reset
                                 for the reset sequence of 41 clk_line cycles
                                 before it accepts frames or APB accesses.
@@ -421,10 +470,12 @@ Each reset is asserted asynchronously and released synchronously to its own
 clock. Resets act independently. With all three asserted together, the block
 comes up with every port stopped, L at 256 and the counters at zero.
 
-At power-up the reset sequence itself starts from an unknown state and may
-first finish a hold of up to eight clk_line cycles. Transmitters then send idle
-words from the 13th rising clk_line edge after the first assertion of
-``line_rst_n``, instead of the fifth.
+At power-up the reset sequence itself starts from an unknown state. A line
+reset of the minimum length or longer brings it to its start, so the block
+comes up as after any other line reset, with the release on the 41st rising
+clk_line edge after ``line_rst_n`` rises. Transmitters send idle words from
+the seventh rising clk_line edge after the first assertion of ``line_rst_n``
+at the latest, instead of the fifth.
 
 An APB access in flight when ``line_rst_n`` is asserted ends with ``pslverr``
 unless the line group had already answered it. A schedule write that ends so
