@@ -241,7 +241,7 @@ slot-history-case-self-test:
 	@echo "self-test passed: both builds fail the early trim, and the bench's build fails 255 indexes"
 
 # cell area, cells and registers of a synthesized netlist by unit, against a base netlist
-UNIT_AREA_BASE ?= $(ECO_NETLIST)
+UNIT_AREA_BASE ?= build/nebo_vwr/synth/$(DESIGN).v
 UNIT_AREA_NETLIST ?= $(NETLIST)
 UNIT_AREA_REPORT ?= $(CHECKS_DIR)/unit_area.rst
 
