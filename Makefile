@@ -53,10 +53,12 @@ signoff: final views
 
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
 # and memory that it takes at most, so that no more than the machine's 15
-# cores and 42 GB are taken at once: the four flows (8 cores each, one after
-# another), the timing runs (4), equivalence (4), the function part (4), and
-# the early runs, floorplan and frozen checks (1 or 2). A part reads what an
-# earlier part built and builds nothing itself.
+# cores and 42 GB are taken at once: the two flows of the repaired function
+# (8 cores, one after the other), the timing runs (4), equivalence (4), the
+# function part (4), the netlist reset checks (2), and the early runs and
+# floorplan checks (1). A part reads what an earlier part built and builds
+# nothing itself. Release 1.1's layout is not rebuilt there; its function
+# and lock checks run in the function part.
 ci:
 	scripts/ci_parts.sh
 

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The landing checks run as parts, each a make target with the cores and the
-# memory that it takes at most. The four flows take a lane of their own (8
+# memory that it takes at most. The two flows take a lane of their own (8
 # cores, 5 GB), one after another; the other parts share the rest, and all
 # of it once the flows are done. A part starts when the parts it reads from
 # have passed and its cores and memory are free, so the parts never hold
@@ -22,23 +22,17 @@ rm -f build/ci/*.time
 # name, cores, memory in GB, the part it follows and the target; flows
 # first, in the order they run. The function part follows the grade's flow,
 # whatever its result. A timing run takes about 13 GB while its timing
-# sessions run, and a frozen check about 9 GB, since it reads both layouts
-# whole.
+# sessions run.
 parts=(
-  "base-flow      8  5 -               ci-base-flow"
+  "repair-flow    8  5 -               ci-repair-flow"
   "grade-flow     8  5 -               ci-grade-flow"
-  "eco-flow       8  5 base-flow       ci-eco-flow"
-  "spare-flow     8  5 eco-flow        ci-spare-flow"
-  "base-timing    4 13 base-flow       ci-base-timing"
+  "repair-timing  4 13 repair-flow     ci-repair-timing"
   "grade-timing   4 13 grade-flow      ci-grade-timing"
   "function       4  5 ~grade-flow     ci-function"
-  "base-checks    1  3 base-flow       ci-base-checks"
+  "repair-checks  1  3 repair-flow     ci-repair-checks"
   "grade-checks   1  3 grade-flow      ci-grade-checks"
-  "spare-checks   2 10 spare-flow      ci-spare-checks"
-  "eco-frozen     1  9 eco-flow        ci-eco-frozen"
-  "base-equiv     4  3 base-flow       ci-base-equivalence"
-  "eco-equiv      4  3 eco-flow        ci-eco-equivalence"
-  "spare-equiv    4  3 spare-flow      ci-spare-equivalence"
+  "repair-reset   2  4 grade-flow      ci-repair-reset"
+  "repair-equiv   4  3 repair-flow     ci-repair-equivalence"
   "grade-equiv    4  3 grade-flow      ci-grade-equivalence"
 )
 
@@ -70,7 +64,7 @@ finish() {
 free=$((CORES - FLOW_CORES))
 free_memory=$((MEMORY - FLOW_MEMORY))
 flow_busy=0
-flows_left=4
+flows_left=2
 while :; do
   # parts that ended
   for name in "${order[@]}"; do
