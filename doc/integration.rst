@@ -2,17 +2,66 @@ Integration
 ===========
 
 Nebo-VWR is delivered as one hard block, ``nebo_vwr``, of 270.81 x 194.67 um
-in ASAP7 (release 1.1), in two speed grades of one footprint: clk_line at
-1.5 GHz (release 1.2, with spare cells in release 1.4) and at 1.6 GHz (the
-1.6 GHz grade of release 1.3). Its signal pins stand on the four edges as the
-floorplan of the specification places them, on M4 to M7, and its supply
-pins are the M9 stripes of its power grid. The chip around it supplies three
-clocks, three resets and the two mode pins, and clocks its own registers on
-the block's ports at the block's mean clock arrival.
+in ASAP7, in two speed grades of one footprint, both of release 1.5: clk_line
+at 1.5 GHz (``nebo_vwr_1500``) and at 1.6 GHz (``nebo_vwr_1600``). Its signal
+pins stand on the four edges as the floorplan of the specification places
+them, on M4 to M7, and its supply pins are the M9 stripes of its power grid.
+The chip around it supplies three clocks, three resets and the two mode pins,
+and clocks its own registers on the block's ports at the block's mean clock
+arrival.
 
 Figures below are marked with the run that measured them. Run release-1.1
 is the release run: the whole sign-off run of the released layout, with the
-views built and checked on it (``runs/release-1.1.rst``).
+views built and checked on it (``runs/release-1.1.rst``). The sections from
+Views on give release 1.1's figures, and the section Release 1.5 gives those
+of the delivered levels where they differ.
+
+Release 1.5
+-----------
+
+Release 1.5 is the repaired function (specification, section Repaired
+function) laid out at both grades from its own synthesis. ``nebo_vwr_1500``
+is the 1.5 GHz tape-out database and ``nebo_vwr_1600`` the 1.6 GHz one. Both
+keep release 1.2's outline, pins and pin order, which sign-off's frozen check
+holds against release 1.1's final DEF, so a board takes release 1.2 or either
+grade of release 1.5 in one footprint. ``make repair-views`` writes the
+1.5 GHz views into ``build/nebo_vwr_1500/views`` and ``make grade-views`` the
+grade's into ``build/nebo_vwr_1600/views``, with the same files as below.
+Each is a new layout, so a top that takes release 1.5 is retimed with its
+views. ``ID`` reads as in release 1.2.
+
+Software sees three changes against release 1.2. An APB access that
+``presetn`` interrupts between its setup and access phases is dropped, where
+release 1.2 could take the idle bus as an access of the line group. A line
+reset of the minimum four clk_line cycles now brings up the block from any
+power-up state. One ``PORT_CTRL`` write may set the enable of a stopped side
+together with a new fill (DEPTH above 2 only).
+
+Mean clk_line register arrival of the 1.5 GHz database from the pin, in ps,
+late derate, with sign-off's parasitics (own clock report, run
+release-1.5):
+
+======= ============ ============== ===========
+Corner  Release 1.2  nebo_vwr_1500  Difference
+======= ============ ============== ===========
+SS      335.3        339.1          +3.8
+TT      256.6        259.3          +2.7
+FF      214.5        216.7          +2.2
+======= ============ ============== ===========
+
+Port timing through the 1.5 GHz views at 666.667 ps, worst setup and hold
+slack in ps (views check, run release-1.5):
+
+=============== ============== ============= =============
+Ports           SS             TT            FF
+=============== ============== ============= =============
+link receive    99.2, 61.4     204.9, 31.6   263.3, 14.7
+link transmit   81.7, 83.7     172.6, 54.2   223.3, 35.4
+trace in        171.9, 49.9    257.6, 24.5   302.1, 12.3
+trace out       122.2, 106.0   244.3, 69.0   311.9, 46.6
+APB in          4609.6, 69.4   4816.0, 41.9  4916.3, 27.6
+APB out         4865.8, 180.8  4983.8, 116.3 5050.9, 78.9
+=============== ============== ============= =============
 
 Release 1.2
 -----------
@@ -22,9 +71,9 @@ section Error summary ECO): ``STATUS`` bit 2 and ``PORT_STATUS`` bit 3 now
 report non-zero error counters. For chip integration the block is unchanged
 at its edge. The ECO's frozen check holds the ports, pin shapes, pin order,
 outline, clock tree and the place of every cell of release 1.1, and the LEF
-of release 1.2 equals release 1.1's byte for byte. ``make eco-views`` writes
-the views of the ECO's final database into ``build/nebo_vwr_eco/views``, with
-the same files as below. In the harness the port timing of the two releases'
+of release 1.2 equals release 1.1's byte for byte. At commit 7e4ba69,
+``make eco-views`` writes the views of the ECO's final database into
+``build/nebo_vwr_eco/views``, with the same files as below. In the harness the port timing of the two releases'
 views differs by at most 0.4 ps at any corner. The two new registers are
 clk_line sinks on an ungated leaf, which the clock figures below include.
 
@@ -92,20 +141,10 @@ die of 270.81 x 194.67 um.
 Release 1.4: spare cells
 ------------------------
 
-Release 1.4, ``nebo_vwr-spare``, is release 1.2 with 100 spare groups
-(1,356 cells) for metal-only changes (specification, section Spare cells),
-and it is the 1.5 GHz tape-out database. Every cell of release 1.2 keeps its
-master and place, and only the spares' tie nets and 405 nets near them were
-routed again. ``make spare-views`` writes its views into
-``build/nebo_vwr_spare/views``, with the same files as below. Its LEF equals
-release 1.2's byte for byte, and in the harness its port timing differs from
-release 1.2's views by at most 0.9 ps at any corner (run spare-so2). ``ID``
-reads as in release 1.2.
-
-A later change in metal uses the spares of the nearest group and must be
-signed off against release 1.4's layout with sign-off's frozen check
-(``base_layers``), as the trial of ``make spare-trial`` does. The 1.6 GHz
-grade carries no spares.
+Release 1.4, ``nebo_vwr-spare``, added spare cells to release 1.2's routed
+database (specification, section Spare cells). It was not released, since
+release 1.5 replaces that database, and its stage runs at commit 7e4ba69.
+Release 1.5 carries no spare cells.
 
 Views
 -----

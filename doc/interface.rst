@@ -489,7 +489,9 @@ together on the 41st rising clk_line edge after it, which is a rising
 clk_quarter edge. The divided clocks keep running through a line reset. After
 the release the dividers stop with both divided clocks low for at most three
 clk_line cycles and restart 32 clk_line cycles before the release edge. No
-divided clock pulse is ever shorter than in normal running.
+divided clock pulse is shorter than in normal running, except in the first
+three clk_line cycles after power-up, before the reset reaches the sequencer,
+where a clk_quarter phase can last one clk_line cycle.
 
 An APB access in flight when ``presetn`` is asserted gets no answer. A write to
 the line group that was in flight either takes effect or not, and every enable
