@@ -26,9 +26,12 @@ STAGE_SETTINGS_place := $(GRADE_PERIOD)
 # clock tree and its repair: the tree built for 30 ps of skew, so that
 # clk_half to clk_line pairs keep to 30 ps of arrival spread, and the transmit
 # registers of a leaf moved behind their own buffer when their mean lies more
-# than 4 ps from the mean clk_line arrival (10 ps is their limit after routing)
+# than 2 ps from the mean clk_line arrival (10 ps is their limit after
+# routing). At 4 ps the repaired function's layout put port 2's registers
+# 10.6 ps late at FF, since leaf groups that the estimate placed within 4 ps
+# routed 6 to 9 ps late.
 export CTS_MAX_SKEW := 30
-export CTS_TRANSMIT_TOLERANCE := 4
+export CTS_TRANSMIT_TOLERANCE := 2
 STAGE_SETTINGS_cts := $(GRADE_PERIOD) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_TRANSMIT_TOLERANCE=$(CTS_TRANSMIT_TOLERANCE)
 
 # global and detailed routing, with repair on the global routes
