@@ -55,10 +55,10 @@ signoff: final views
 # and memory that it takes at most, so that no more than the machine's 15
 # cores and 42 GB are taken at once: the two flows of the repaired function
 # (8 cores, one after the other), the timing runs (4), equivalence (4), the
-# function part (4), the netlist reset checks (2), and the early runs and
-# floorplan checks (1). A part reads what an earlier part built and builds
+# two function parts (4 each), the netlist reset checks (2), and the early
+# runs (1). A part reads what an earlier part built and builds
 # nothing itself. Release 1.1's layout is not rebuilt there; its function
-# and lock checks run in the function part.
+# and lock checks run in the first function part.
 ci:
 	scripts/ci_parts.sh
 
@@ -67,7 +67,6 @@ ci-function:
 	$(MAKE) self-tests
 	$(MAKE) slot-history-case
 	$(MAKE) bench-periods BENCH_DIR=$(CI_DIR)/bench_periods
-	$(MAKE) ci-repair-function
 
 ci-base-flow: eco
 

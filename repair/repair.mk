@@ -94,16 +94,18 @@ repair-picture: repair-final
 repair-early: repair-place
 	signoff run $(REPAIR_CONFIG) --early $(REPAIR_DIR)/4_place.def --out $(CI_DIR)/repair_early -j $(JOBS)
 
-# landing checks: the function of the repaired copy (sign-off's design,
-# bench, mutants and coverage, every bench run at 0.625 ns, the DEPTH 8 runs,
-# the clock generator's power-up case and a power-up sweep), the flow through
-# the repair on the routed database, the early run on its placement and the
-# equivalence of its last netlist
-ci-repair-function: repair-source
-	signoff run $(REPAIR_CONFIG) --only design,bench,mutants,coverage --out $(CI_DIR)/repair_function -j 4
-	$(MAKE) bench-periods BENCH_DESIGN=$(REPAIR_SOURCE)/design.json BENCH_DIR=$(CI_DIR)/repair_bench_periods
-	$(MAKE) repair-depth8 clock-gen-powerup
+# landing checks: the function of the repaired copy in the bench's own
+# copies (every run at the design's period and at 0.625 ns, the clock
+# generator's power-up case, a power-up sweep and the DEPTH 8 runs; sign-off's
+# bench, coverage and mutants of the copy run in the levels' sign-off), the
+# flow through the repair on the routed database, the early run on its
+# placement and the equivalence of its last netlist
+ci-repair-function:
+	$(MAKE) repair-bench clock-gen-powerup
 	$(MAKE) repair-powerup-seeds POWERUP_SEEDS=40
+	$(MAKE) repair-depth8
+	$(PYTHON_EXE) scripts/bench_periods.py --design $(REPAIR_BENCH_DIR)/src/design.json --period 0.625 \
+	    --binary $(REPAIR_BENCH_DIR)/obj/bench --logs $(CI_DIR)/repair_bench_625
 
 ci-repair-flow: repair-eco
 

@@ -20,12 +20,14 @@ mkdir -p build/ci
 rm -f build/ci/*.time
 
 # name, cores, memory in GB, the part it follows and the target; flows
-# first, in the order they run. The function part follows the grade's flow,
+# first, in the order they run. The repaired copy's function part reads no
+# layout and starts beside the flows; release 1.1's follows the grade's flow,
 # whatever its result. A timing run takes about 13 GB while its timing
 # sessions run.
 parts=(
   "repair-flow    8  5 -               ci-repair-flow"
   "grade-flow     8  5 -               ci-grade-flow"
+  "repair-func    4  5 -               ci-repair-function"
   "repair-timing  4 13 repair-flow     ci-repair-timing"
   "grade-timing   4 13 grade-flow      ci-grade-timing"
   "function       4  5 ~grade-flow     ci-function"
