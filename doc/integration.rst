@@ -83,14 +83,14 @@ register. In release 1.1 both ERRORS bits read 0 even when errors are counted.
 1.6 GHz grade
 -------------
 
-The 1.6 GHz grade, ``nebo_vwr_1600``, is release 1.2's function with
-clk_line at 1.6 GHz (clk_half 800 MHz and clk_quarter 400 MHz inside the
+The 1.6 GHz grade, ``nebo_vwr_1600``, is the repaired function of release
+1.5 with clk_line at 1.6 GHz (clk_half 800 MHz and clk_quarter 400 MHz inside the
 block), built from its own synthesis in release 1.2's footprint
 (specification, section 1.6 GHz grade). clk_trc, pclk and shift mode stay as
 they are. Its outline, its pins and their order are release 1.2's, checked by
 sign-off's frozen check against release 1.2's final DEF, so one footprint
 takes either grade. The grade's LEF equals release 1.2's byte for byte (run
-release-1.3).
+release-1.5).
 
 The grade is pin-compatible, not timing-identical. A top picks a grade by
 taking that grade's views and is then retimed with them: ``make
@@ -105,37 +105,38 @@ cannot tell them apart by register, and a board must know which part it
 carries.
 
 Mean clk_line register arrival from the pin, in ps, late derate, with
-sign-off's parasitics (own clock report; release 1.2 measured on its release
-run):
+sign-off's parasitics (own clock report, run release-1.5; release 1.2
+measured on its release run):
 
 ======= ============ ============= ===========
 Corner  Release 1.2  1.6 GHz grade Difference
 ======= ============ ============= ===========
-SS      335.3        330.9         -4.4
-TT      256.6        254.2         -2.4
-FF      214.5        213.3         -1.2
+SS      335.3        335.5         +0.2
+TT      256.6        257.0         +0.4
+FF      214.5        215.0         +0.5
 ======= ============ ============= ===========
 
 The grade's mean lies within 10 ps of release 1.2's at every corner, but a
 top must still be timed with the grade's views. The transmit port registers
-lie within 7.2 ps of the mean at every corner (limit 10 ps), and the
-arrival files of the grade's Liberty views give its own reference registers.
-Port timing through the grade's views at 625 ps, worst setup and hold slack
-in ps (run release-1.3):
+lie from -6.1 to +10.1 ps off the mean, and port 2's latest reach +10.1 ps at
+FF, 0.1 ps beyond the aim of 10 ps. The arrival files of the grade's Liberty
+views give its own reference registers. Port timing through the grade's
+views at 625 ps, worst setup and hold slack in ps (views check, run
+release-1.5):
 
 =============== ============== ============= =============
 Ports           SS             TT            FF
 =============== ============== ============= =============
-link receive    96.7, 45.9     187.6, 22.4   234.3, 5.2
-link transmit   42.0, 71.2     138.3, 48.4   185.0, 29.8
-trace in        164.3, 46.9    254.4, 23.7   300.8, 11.7
-trace out       78.2, 118.7    213.2, 74.4   287.7, 46.8
-APB in          4743.8, 80.5   4901.8, 49.3  4988.1, 32.5
-APB out         4881.0, 137.3  4995.6, 88.7  5059.4, 60.6
+link receive    89.2, 49.0     185.0, 26.9   235.4, 9.8
+link transmit   38.6, 68.4     138.6, 45.8   193.0, 29.9
+trace in        94.1, 48.9     204.7, 25.2   265.1, 13.8
+trace out       66.4, 115.6    206.6, 73.3   284.5, 48.8
+APB in          4695.3, 69.8   4868.0, 41.5  4963.9, 27.7
+APB out         4924.3, 134.0  5021.8, 86.3  5075.9, 58.6
 =============== ============== ============= =============
 
-The grade's sign-off (run release-1.3) gave 307.5 mW at TT on the workload
-at 1.6 GHz, static IR drop of 1.21% on VDD and 1.63% on VSS, and the same
+The grade's sign-off (run release-1.5) gave 307.4 mW at TT on the workload
+at 1.6 GHz, static IR drop of 1.27% on VDD and 1.64% on VSS, and the same
 die of 270.81 x 194.67 um.
 
 Release 1.4: spare cells
@@ -359,11 +360,14 @@ estimates as well.
 Sign-off status
 ---------------
 
-Run release-1.1 gave SIGNOFF PASS, with 27 checks passed: timing at every
-corner and mode, the clock tree, electrical limits, LVS, DRC, routing, power,
-IR drop, the crossings and the equivalence of the final netlist among them.
-The block is signed off. Its open items (macro clock lead, the DRC windows
-that no draw has covered) are listed in the README with their figures.
+Run release-1.5 gave SIGNOFF PASS for both delivered levels,
+``nebo_vwr_1500`` and ``nebo_vwr_1600``, with 29 checks passed each: timing
+at every corner and mode, the clock tree, electrical limits, LVS, DRC,
+routing, power, IR drop, the crossings, the frozen footprint and the
+equivalence of the final netlist among them. Run release-1.1 gave the same
+for release 1.1's database. Open items (the grade's transmit registers 0.1 ps
+beyond their aim at FF, macro clock lead, the DRC windows that no draw has
+covered) are listed in the README with their figures.
 
 These are not covered by sign-off or by the views' checks:
 
