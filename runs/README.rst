@@ -22,6 +22,9 @@ spare-so1       spare, stopped   not kept   -       -            none      not r
 spare-so2       spare, whole     +45.5      0       +8.6         none      0           117,898
 spare-trial     trial, timing    +45.5      0       +8.6         none      not run     117,898
 spare-trial2    trial, timing    +45.5      0       +8.6         none      not run     117,898
+repair-so1      1500, whole      +63.3      0       +9.3         none      0           116,349
+grade-so3       grade, stopped   not kept   -       -            none      not run     not recorded
+release-1.5     whole, two       +63.3      0       +9.3         none      0           116,349
 =============== ================ ========== ======= ============ ========= =========== ========================
 
 spare-so2, recorded in ``spare-1.4.rst``, is the whole sign-off run of the
@@ -178,4 +181,17 @@ a clean clone passed all 15 parts in 63 min 12 s, with the grade's timing
 run started 26 minutes in behind smaller parts; a3af37e starts the parts
 strictly in order, which puts both timing runs ahead, and the dry run of
 6683efc (that code) passed all 15 parts in 44 min 1 s.
+
+repair-so1 is the whole sign-off run of ``nebo_vwr_1500`` before the repair
+tests entered the testbench: every check passed but record. grade-so3 was
+the same for the grade on its first layout, stopped after its slack checks
+had passed; the own clock report on its parasitics put port 2's transmit
+registers 10.6 ps late at FF (limit 10), and the grade was built again with
+the clock-tree setting of ``grade/settings.mk``. Two starts of the grade's
+run with ``--record`` were stopped before any verdict: one on the first
+layout when that miss showed, one on the rebuilt layout when memory ran
+short beside the run of ``nebo_vwr_1500``. release-1.5, recorded in
+``release-1.5.rst``, is the pair of sign-off runs with ``--record`` of
+``nebo_vwr_1500`` and of the rebuilt grade; the figures in this table are
+those of ``nebo_vwr_1500``, and the grade's are in the record.
 
