@@ -263,6 +263,8 @@ takes effect at a frame boundary.
   word, then sends idle words. A frame-start entry that it reads after the
   enable is cleared opens no frame and counts no schedule error. It checks
   the parity of every entry up to the one that carries its last CRC word.
+- A transmitter disabled outside a frame checks the parity of the entry at
+  which it stops.
 - An enable written while a disabled transmitter is still finishing its frame
   keeps it running when it is in effect for the entry that carries the
   frame's CRC word, and otherwise starts it again as after any stop. Either
@@ -270,9 +272,10 @@ takes effect at a frame boundary.
 
 A write to ``PORT_CTRL`` is decided on a clk_quarter edge like a read
 (section Error summary). Counting the clk_line cycle that starts at that edge
-as cycle D, a new enable or disable is in effect as follows. A port's clocks
-run while either of its sides is enabled or running, and for four clk_line
-cycles after the last side stops.
+as cycle D, a new enable or disable is in effect as follows. The transmit
+rows hold at ``TX_FILL`` 0, and a transmit fill of f adds 2f cycles to both.
+A port's clocks run while either of its sides is enabled or running, and for
+four clk_line cycles after the last side stops.
 
 ================== ==================================================================
 Change             In effect for
@@ -447,10 +450,11 @@ Reset          Minimum length   Effect
                                 assertion, and receivers ignore their pins. The slot
                                 buffers and schedules keep their contents. A slot
                                 whose last word is at the receive pins in cycle t
-                                is written when ``line_rst_n`` falls in cycle t or
-                                later, and not written when it falls in cycle
-                                t - 3 or earlier. When it falls in cycle t - 2 or
-                                t - 1 the slot may or may not be written.
+                                is written when ``line_rst_n`` falls in cycle
+                                t + 2f + 1 or later, where f is the port's receive
+                                fill, and is not written when it falls in cycle
+                                t + 2f - 1 or earlier. When it falls in cycle
+                                t + 2f it may or may not be written.
                                 After release the line group stays in reset
                                 for the reset sequence of 41 clk_line cycles
                                 before it accepts frames or APB accesses.
