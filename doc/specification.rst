@@ -597,9 +597,10 @@ signed-off release 1.1 as a functional ECO. Its patch is part of the repaired
 function's source, and its layout stages run at commit 7e4ba69 (section
 Repaired function). The RTL, constraints and flow of release 1.1 stay as they
 are, so ``make`` rebuilds its routed database byte for byte. The RTL, model
-and testbench change is the patch ``eco/errors_summary.patch``, which ``make
-eco-source`` applies to a copy in ``build/nebo_vwr_eco/src``. That copy is
-synthesized only as the reference of sign-off and the equivalence check.
+and testbench change is the patch ``eco/errors_summary.patch``. At commit
+7e4ba69, ``make eco-source`` applies it to a copy in
+``build/nebo_vwr_eco/src``, which is synthesized only as the reference of the
+ECO's sign-off and equivalence check.
 
 Logic
 ~~~~~
