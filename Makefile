@@ -40,16 +40,41 @@ self-tests: check-floorplan-self-test slvt-share-self-test timing-reports-self-t
 # every level from a clean checkout to GDS, then the command and the own checks
 SIGNOFF_JOBS ?= 8
 
+# Each level's parts run one by one whatever the others give, and each ends
+# with a line that names the level and every part that failed; the lines are
+# also kept in $(SIGNOFF_SUMMARY), which make signoff prints at its end.
+SIGNOFF_SUMMARY := build/signoff_summary.txt
+# $(1) the name in the summary line, $(2) the make command, $(3) its targets
+define make_each
+mkdir -p $(dir $(SIGNOFF_SUMMARY)); failed=""; \
+for target in $(3); do $(2) $$target || failed="$$failed $$target"; done; \
+if [ -n "$$failed" ]; then echo "$(1): FAILED:$$failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; fi; \
+echo "$(1): passed ($(strip $(3)))" | tee -a $(SIGNOFF_SUMMARY)
+endef
+
 # The own checks run after sign-off whatever its verdict, and the target
 # fails when any part does. Release 1.1's database is signed off first, as
 # the level of the frozen RTL, then the two levels of the repaired function:
 # the 1.5 GHz database and the 1.6 GHz grade, each from its own synthesis.
+.PHONY: base-signoff base-signoff-run base-own-checks base-equivalence
+
 signoff: final views
-	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
-	    $(MAKE) -k own-checks views-check equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def || status=1; \
-	    $(MAKE) repair-signoff || status=1; \
-	    $(MAKE) grade-signoff || status=1; \
-	    exit $$status
+	@rm -f $(SIGNOFF_SUMMARY); failed=""; \
+	    for level in base-signoff repair-signoff grade-signoff; do $(MAKE) $$level || failed="$$failed $$level"; done; \
+	    echo "make signoff, by level and part:"; cat $(SIGNOFF_SUMMARY); \
+	    if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; echo "make signoff: passed"
+
+base-signoff: final views
+	@$(call make_each,nebo_vwr,$(MAKE),base-signoff-run base-own-checks views-check base-equivalence)
+
+base-signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+
+base-own-checks:
+	@$(call make_each,nebo_vwr own checks,$(MAKE),$(OWN_CHECK_TARGETS))
+
+base-equivalence:
+	$(MAKE) equivalence EQUIVALENCE_DEF=$(BUILD_DIR)/7_final.def
 
 # The landing checks run as parts (scripts/ci_parts.sh), each with the cores
 # and memory that it takes at most, so that no more than the machine's 15

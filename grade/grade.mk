@@ -47,14 +47,19 @@ GRADE_CHECKS = RESET_FILES="$(GRADE_RTL) $(sort $(wildcard tb/cells/*.v tb/cells
 GRADE_FLOORPLAN = FLOORPLAN_MAX_UTILIZATION=58 FLOORPLAN_OUTLINE_DEF=$(REFERENCE_DEF)
 GRADE_EQUIVALENCE = EQUIVALENCE_RTL="$(GRADE_RTL)" EQUIVALENCE_STAGES=$(GRADE_DIR)/synth/stages
 
-# sign-off of the grade's layout, then the own checks, the views and equivalence on it
-grade-signoff: grade-final
-	status=0; signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
-	    $(MAKE) -k grade-own-checks grade-views-check grade-equivalence || status=1; \
-	    exit $$status
+# sign-off of the grade's layout, then the own checks, the views and
+# equivalence on it; the frozen check and the floorplan check read release
+# 1.1's final DEF
+.PHONY: grade-signoff-run
+
+grade-signoff: grade-final final
+	@$(call make_each,nebo_vwr_1600,$(MAKE),grade-signoff-run grade-own-checks grade-views-check grade-equivalence)
+
+grade-signoff-run:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 grade-own-checks:
-	$(GRADE_MAKE) -k own-checks unit-area reset-xcheck-netlist $(GRADE_CHECKS) $(GRADE_FLOORPLAN) TX_REGISTER_LIMIT_PS=10
+	@$(call make_each,nebo_vwr_1600 own checks,$(GRADE_MAKE) $(GRADE_CHECKS) $(GRADE_FLOORPLAN) TX_REGISTER_LIMIT_PS=10,$(OWN_CHECK_TARGETS) unit-area reset-xcheck-netlist)
 
 grade-views: grade-final
 	$(GRADE_MAKE) views -o $(GRADE_DIR)/$(DESIGN).gds

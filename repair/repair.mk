@@ -70,14 +70,18 @@ REPAIR_CHECKS = RESET_FILES="$(REPAIR_RTL) $(sort $(wildcard tb/cells/*.v tb/cel
 REPAIR_FLOORPLAN = FLOORPLAN_OUTLINE_DEF=$(REFERENCE_DEF)
 REPAIR_EQUIVALENCE = EQUIVALENCE_RTL="$(REPAIR_RTL)" EQUIVALENCE_STAGES=$(REPAIR_DIR)/synth/stages
 
-# sign-off of the layout, then the own checks, the views and equivalence on it
-repair-signoff: repair-final
-	status=0; signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
-	    $(MAKE) -k repair-own-checks repair-views-check repair-equivalence || status=1; \
-	    exit $$status
+# sign-off of the layout, then the own checks, the views and equivalence on
+# it; the frozen check and the floorplan check read release 1.1's final DEF
+.PHONY: repair-signoff-run
+
+repair-signoff: repair-final final
+	@$(call make_each,nebo_vwr_1500,$(MAKE),repair-signoff-run repair-own-checks repair-views-check repair-equivalence)
+
+repair-signoff-run:
+	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 repair-own-checks:
-	$(REPAIR_MAKE) -k own-checks unit-area reset-xcheck-netlist $(REPAIR_CHECKS) $(REPAIR_FLOORPLAN)
+	@$(call make_each,nebo_vwr_1500 own checks,$(REPAIR_MAKE) $(REPAIR_CHECKS) $(REPAIR_FLOORPLAN),$(OWN_CHECK_TARGETS) unit-area reset-xcheck-netlist)
 
 repair-views: repair-final
 	$(REPAIR_MAKE) views -o $(REPAIR_DIR)/$(DESIGN).gds

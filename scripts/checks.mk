@@ -29,7 +29,8 @@ CLOCK_REFERENCE ?= scripts/release_1.2_arrivals.txt
     slvt-share scan-flush reset-xcheck check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
     scan-flush-self-test reset-xcheck-self-test hold-buffers-self-test
 
-own-checks: check-floorplan-routed clock-report crossing-report slvt-share scan-flush reset-xcheck hold-buffers
+OWN_CHECK_TARGETS := check-floorplan-routed clock-report crossing-report slvt-share scan-flush reset-xcheck hold-buffers
+own-checks: $(OWN_CHECK_TARGETS)
 
 own-checks-self-test: check-floorplan-self-test timing-reports-self-test slvt-share-self-test \
     scan-flush-self-test reset-xcheck-self-test hold-buffers-self-test
@@ -94,7 +95,7 @@ reset_summary = ^(all resets together|line_rst_n alone|trc_rst_n alone|presetn a
 
 reset-xcheck-netlist:
 	mkdir -p $(RESET_NETLIST_DIR)
-	for file in $(RESET_NETLIST) $(RESET_CELL_MODELS) $(MACRO_MODELS); do \
+	@for file in $(RESET_NETLIST) $(RESET_CELL_MODELS) $(MACRO_MODELS); do \
 	    test -f $$file || { echo "ERROR: missing $$file"; exit 2; }; \
 	done
 	for vt in L SL; do \
@@ -103,7 +104,8 @@ reset-xcheck-netlist:
 	done
 	printf '%s\n' $(abspath $(RESET_CELL_MODELS) $(RESET_NETLIST_DIR)/cells_L.v $(RESET_NETLIST_DIR)/cells_SL.v \
 	    $(MACRO_MODELS) $(RESET_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv) > $(RESET_NETLIST_DIR)/files.f
-	$(call own_netlist_simulation,$(RESET_NETLIST_DIR)/files.f,reset_xcheck_tb,1,$(RESET_NETLIST_DIR)/simulation.log); \
+	@echo "reset X check of $(RESET_NETLIST), log $(RESET_NETLIST_DIR)/simulation.log"; \
+	    $(call own_netlist_simulation,$(RESET_NETLIST_DIR)/files.f,reset_xcheck_tb,1,$(RESET_NETLIST_DIR)/simulation.log); \
 	    status=$$?; log=$(RESET_NETLIST_DIR)/simulation.log; \
 	    grep -E "^(all|line|trc|presetn|reset X)|ERROR" $$log; \
 	    if [ $$status -eq 0 ] && [ $$(grep -cE "$(reset_summary)" $$log) -eq 4 ] \
