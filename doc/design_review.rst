@@ -293,9 +293,10 @@ before sign-off.
      - serious
      - The harness takes the grade's period from ``LINE_PERIOD_PS`` with the
        locked uncertainty, runs at SS, TT and FF, and fails ``make signoff``
-       on a negative slack. The transmit registers are held within 10 ps of
-       the mean clk_line arrival by the clock-tree step and the routed
-       repair stage (specification, section 1.6 GHz grade).
+       on a negative slack. The clock-tree step and the routed repair stage
+       aim the transmit registers within 10 ps of the mean clk_line
+       arrival, which release 1.5 misses by 0.1 ps at FF on port 2
+       (specification, section 1.6 GHz grade).
      - ``make grade-views-check`` (harness at 625 ps) and the transmit
        register rows of the grade's clock report at SS, TT and FF, in the
        release run of release 1.3

@@ -817,7 +817,7 @@ every stage       ``LINE_PERIOD_PS``                     666.667      625
 floorplan         ``PIN_TABLE``                          pins placed  release
                                                          by region    1.2's pins
 clock tree        ``CTS_MAX_SKEW``                       40 ps        30 ps
-clock tree        ``CTS_TRANSMIT_TOLERANCE``             off          4 ps
+clock tree        ``CTS_TRANSMIT_TOLERANCE``             off          2 ps
 routed repair     ``ECO_TRANSMIT_TOLERANCE``             off          2 ps
 ================= ====================================== ============ ==========
 
@@ -836,12 +836,12 @@ needed about 570 ps. The 60 ps target stays the limit, and sign-off's setup
 check the judge.
 
 The transmit port registers (528, ``pin_data`` and the mark of each port) are
-held within 10 ps of the mean clk_line register arrival at SS, TT and FF.
+aimed within 10 ps of the mean clk_line register arrival at SS, TT and FF.
 A top times the transmit outputs from that mean, so a late transmit register
 spends output budget and an early one the top's hold margin; at 0.625 ns
 release 1.2's views leave the transmit outputs about 7.5 ps at SS. Two steps
-do it, both off in the 1.5 GHz build. After the tree is built, the transmit
-registers of each leaf whose mean lies more than 4 ps from the mean
+aim at it, both off in the 1.5 GHz build. After the tree is built, the
+transmit registers of each leaf whose mean lies more than 2 ps from the mean
 clk_line arrival by the placement estimate move behind a buffer of their
 own: late ones on the leaf's parent or grandparent net (BUFx4 to BUFx8),
 early ones on the leaf (BUFx2 to BUFx6f), in the size that brings them
@@ -849,9 +849,19 @@ nearest the mean. A group that no choice improves stays. The estimate misses
 the routed arrivals by a few ps, so the repair stage on the routed database
 then sizes the driver of every transmit group more than 2 ps from the mean
 (BUFx2 to BUFx16f, SLVT) on the routed wires, where a new size leaves the
-wires valid. The own clock report holds the transmit registers to 10 ps at
-every corner, and the harness times the transmit outputs from the grade's
-views at 0.625 ns.
+wires valid. Both steps judge at the slow corner. The own clock report
+judges the transmit registers against 10 ps at every corner, and
+``make grade-signoff`` fails when one lies further; the harness times the
+transmit outputs from the grade's views at 0.625 ns.
+
+In release 1.5 the aim is missed on port 2: its transmit registers lie up to
++7.4 ps from the mean at SS, +8.4 ps at TT and +10.1 ps at FF. Port 2's
+clock gate stands 76 um (x plus y) from the centre of its transmit registers,
+and its tree reaches them through its root net (159 um of wire on M6 and M7)
+and a branch net of 54 um, whose wire delay weighs more against the cells at
+FF, where the cells are fast, than at SS. The routed repair stage sizes only the leaf buffers,
+which sit below that branch; a larger leaf buffer loads the branch and
+slows its other leaves.
 
 Spare cells
 -----------

@@ -25,6 +25,7 @@ spare-trial2    trial, timing    +45.5      0       +8.6         none      not r
 repair-so1      1500, whole      +63.3      0       +9.3         none      0           116,349
 grade-so3       grade, stopped   not kept   -       -            none      not run     not recorded
 release-1.5     whole, two       +63.3      0       +9.3         none      0           116,349
+clean-1.5       whole, three     +45.6      0       +8.6         none      0           115,879
 =============== ================ ========== ======= ============ ========= =========== ========================
 
 spare-so2, recorded in ``spare-1.4.rst``, is the whole sign-off run of the
@@ -194,4 +195,12 @@ short beside the run of ``nebo_vwr_1500``. release-1.5, recorded in
 ``release-1.5.rst``, is the pair of sign-off runs with ``--record`` of
 ``nebo_vwr_1500`` and of the rebuilt grade; the figures in this table are
 those of ``nebo_vwr_1500``, and the grade's are in the record.
+
+clean-1.5, recorded in ``clean-1.5.rst``, is ``make signoff`` from a clean
+clone of commit 417a263 with an empty HOME: release 1.1's level, then
+``nebo_vwr_1500`` and the grade, in 201 min 5 s. All three printed SIGNOFF
+PASS (lock and record not applicable in a clone), and every own check, views
+check and equivalence check passed but the grade's clock report, so the
+command ended with status 2. The figures in this table are those of release
+1.1's level; the other levels' equal release-1.5's.
 

@@ -10,9 +10,11 @@ own synthesis at 1.5 GHz (``nebo_vwr_1500``) and at 1.6 GHz
 the views check and the equivalence check on the same layout.
 ``nebo_vwr_1500`` ran on the files of commit 4e25de2 (repair patch with its
 tests), the grade on those of commit 617d1a0 (the grade's clock-tree
-setting). No clean-checkout run of ``make signoff`` was made for this
-release; the dry run of the landing check from a clean clone rebuilt both
-levels' routed DEFs byte for byte (below).
+setting). The dry run of the landing check from a clean clone rebuilt both
+levels' routed DEFs byte for byte (below). ``make signoff`` from a clean
+clone of the later commit 417a263, which changes only how the make targets
+run and report their parts, is run clean-1.5 (``clean-1.5.rst``): the same
+figures, and the grade's clock report failed as here.
 
 Faults and tests
 ----------------
@@ -206,8 +208,8 @@ runs above.
 Not run
 -------
 
-- ``make signoff`` from a clean checkout, which would sign off release 1.1
-  and both levels again in one command, was not run for this release.
+- ``make signoff`` from a clean checkout was not run on the files of this
+  record; run clean-1.5 ran it on commit 417a263.
 - At DEPTH 8 the bench's ``enables`` and ``latency`` runs fail on the
   repaired RTL too, and were not looked into; ``make repair-depth8`` runs
   ``fill_enable``, ``workload``, ``schedule`` and ``conflicts``.

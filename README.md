@@ -32,7 +32,12 @@ database, and the 1.6 GHz grade `nebo_vwr_1600`. Sign-off printed **SIGNOFF PASS
 release 1.2 kept, included), and every own check, views check and
 equivalence check passed on both layouts except one: on the grade, port 2's
 transmit registers lie 10.1 ps after the mean clk_line arrival at FF, 0.1 ps
-beyond the grade's 10 ps aim (two layouts tried, 10.6 and 10.1 ps). The error
+beyond the grade's 10 ps aim (two layouts tried, 10.6 and 10.1 ps). That
+miss fails the grade's own checks, so `make signoff` ends with an error:
+from a clean clone of commit 417a263 (run clean-1.5, `runs/clean-1.5.rst`)
+it signed off all three levels (SIGNOFF PASS each), passed every other own
+check, views check and equivalence check, and ended with the summary line
+`nebo_vwr_1600 own checks: FAILED: clock-report`. The error
 summary ECO's layout stages (`eco/`) and the spare stage of release 1.4
 (`spare/`), which need release 1.2's routed database, are kept in the tree
 outside the build and the landing check; they run at commit 7e4ba69. Release
@@ -51,7 +56,7 @@ ECO, with its testbench of commit 0871d42 (`runs/bench-1.2.rst`). Release 1.1
 ## Targets and results
 
 Figures of release 1.5 from its sign-off runs with `--record` in the working
-tree (`runs/release-1.5.rst`): `nebo_vwr_1500` on the files of commit 4e25de2 and `nebo_vwr_1600` on those of commit 617d1a0, with the own checks, views checks and equivalence checks on the same layouts. The block is one level, so these
+tree (`runs/release-1.5.rst`): `nebo_vwr_1500` on the files of commit 4e25de2 and `nebo_vwr_1600` on those of commit 617d1a0, with the own checks, views checks and equivalence checks on the same layouts. `make signoff` from a clean clone of commit 417a263 (run clean-1.5, `runs/clean-1.5.rst`) gave the same sign-off figures, and its own checks passed and failed as these did. The block is one level, so these
 flat timing figures are the sign-off timing itself.
 
 | Target | Limit (1.5 GHz / 1.6 GHz) | nebo_vwr_1500 (1.5 GHz) | nebo_vwr_1600 (1.6 GHz) | Source |
@@ -112,9 +117,13 @@ repaired RTL. `signoff/pending` is empty.
 
 Open:
 
-- Release 1.5 was signed off level by level in the working tree, each
-  whole run with `--record`; `make signoff` from a clean checkout, which
-  would sign off release 1.1 and both levels in one command, was not run.
+- `make signoff` fails: from a clean clone of commit 417a263 (run
+  clean-1.5, 201 min) all three levels printed SIGNOFF PASS, with lock and
+  record not applicable in a clone, and every own check, views check and
+  equivalence check passed but the grade's clock report (the transmit
+  register miss below), so the command ended with status 2. Release 1.5's
+  levels were signed off with lock and record in the working tree
+  (`runs/release-1.5.rst`); the clean run's recorded figures equal theirs.
 - At DEPTH 8 the bench's `enables` and `latency` runs fail on the repaired
   RTL as well as on release 1.2's; this was not looked into, and
   `make repair-depth8` runs `fill_enable`, `workload`, `schedule` and
@@ -131,7 +140,10 @@ Open:
   (interface chapter, section Resets).
 - Surviving mutants on the repaired RTL: 11 and 15 of all, 93, 101, 104 and
   108 of control (`runs/release-1.5.rst`); 108 is new to the draw, and no
-  test was written for it. Coverage lost the arms in which the line group
+  test was written for it. In run clean-1.5 the survivors were 11, 15,
+  93, 104, 108 and 110; 110 (`config_ctrl`, the condition
+  `is_port && offset == 4'd0` stuck at 1) is new to the draw and has no
+  test either. Coverage lost the arms in which the line group
   drops a request that fell before its answer, which release 1.2's bench
   reached only through the `presetn` fault.
 - The interface chapter's enable timing, counter edges, slot writes at a
@@ -142,9 +154,21 @@ Open:
   release 1.2's routed database.
 - The grade's transmit registers reach +10.1 ps from the mean clk_line
   arrival at FF (port 2), 0.1 ps beyond its 10 ps aim (own clock report,
-  release-1.5); at a clock-tree tolerance of 4 ps they reached +10.6 ps. Its
-  worst clock slew is 59.9 ps at TT against sign-off's 60 ps limit, at a
-  transmit register behind its own clock buffer, and its hold slack is
+  release-1.5); at a clock-tree tolerance of 4 ps they reached +10.6 ps.
+  This miss fails the grade's own checks, so `make grade-signoff` and
+  `make signoff` end with an error. Port 2's clock gate stands 76 um from
+  its transmit registers, and the wires of its tree weigh more at FF than at
+  SS (specification, section 1.6 GHz grade); the routed repair stage sizes
+  only the leaf buffers below them. Four changes to the two transmit steps
+  were tried in scratch builds of the grade and not kept, each read with the
+  flow's own parasitics: leaf sizing in rounds by the furthest register,
+  with the buffer above upsized, left port 2 at +9.5 ps at FF (release
+  1.5's layout reads +9.6 ps there); moving port 2's late groups behind new
+  buffers on their branch net put them at up to +11.7 ps at SS after
+  routing; a larger clock gate for late ports gave +9.3 ps at FF, and the
+  change set off a hold repair of 1,054 buffers; judging both steps at SS and FF gave +11.6 ps at FF.
+  Its worst clock slew is 59.9 ps at TT against sign-off's 60 ps limit, at
+  a transmit register behind its own clock buffer, and its hold slack is
   6.4 ps at FF.
 - The macros lead their clock's registers by -8.8 to 43.7 ps (clk_half) and
   22.6 to 40.0 ps (clk_quarter) at SS on `nebo_vwr_1500`, rather than about
@@ -198,9 +222,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command, in parts that hold at most the machine's 15 cores and 42 GB together (`scripts/ci_parts.sh`). The flows of `nebo_vwr_1500` and of the grade run one after the other on 8 cores through the repair on the routed database. Beside them run the repaired testbench's part (4 cores): every run at the design's period and at 0.625 ns, the clock generator's power-up case, a power-up sweep of 40 random start states and the DEPTH 8 runs. After each flow run sign-off's timing, routing and parasitics checks on the routed design (4 cores), the early sign-off run on its placement (1 core), the equivalence check of its netlist (4 cores), and the four-state reset check on both synthesized netlists (2 cores). Release 1.1's part (4 cores) runs its lock, testbench, mutants and coverage through sign-off, the own checks' self-tests, the slot history case and every bench run at 0.625 ns. Sign-off's bench, coverage and mutants of the repaired copy run in the levels' sign-off runs |
 | `make final` | release 1.1 from synthesis to GDS, in `build/nebo_vwr/`; the repair stage (`flow/eco.tcl`, checkpoint `6_eco`) repairs the routed database before the final stage |
 | `make views` | the hand-off views of a final database in `views/` of its build folder (see `doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run with `--record`, the own checks, the views check and the equivalence check, for release 1.1, then `nebo_vwr_1500` (`make repair-signoff`) and the grade (`make grade-signoff`) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then, for release 1.1 (`base-signoff`), `nebo_vwr_1500` (`repair-signoff`) and the grade (`grade-signoff`), the whole sign-off run with `--record`, the own checks, the views check and the equivalence check. Each level's target runs these parts one by one, as its own-checks target runs each own check, whatever the others give, and ends with a line `LEVEL: passed (parts)` or `LEVEL: FAILED: parts`; `make signoff` prints these lines again at its end (also in `build/signoff_summary.txt`) and fails when any part fails |
 | `make repair-final` | `nebo_vwr_1500` in `build/nebo_vwr_1500/`: the patched copy of the sources (`repair-source`), then the flow's stages with `repair/settings.mk`; `repair-views`, `repair-own-checks`, `repair-equivalence` and `repair-picture` follow the base targets |
-| `make repair-signoff` | its whole sign-off run (`signoff/nebo_vwr_1500.toml`) with `--record`, its own checks with the netlist reset check, its views check and its equivalence check |
+| `make repair-signoff` | its whole sign-off run (`signoff/nebo_vwr_1500.toml`) with `--record`, its own checks with the netlist reset check, its views check and its equivalence check; it builds release 1.1's final DEF first, which the frozen check and the floorplan check read |
 | `make grade-final`, `make grade-signoff` | the same for the 1.6 GHz grade in `build/nebo_vwr_1600/`, with `grade/settings.mk`, the grade's bounds and its views check at 0.625 ns |
 | `make repair-bench` | every run of the repaired testbench; `REPAIR_BENCH_RTL=delivered` builds it on release 1.2's RTL |
 | `make repair-depth8` | the repaired testbench at DEPTH 8 (`fill_enable`, `workload`, `schedule`, `conflicts`) |
